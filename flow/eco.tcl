@@ -2,6 +2,19 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source flow/tech/clock_cells.tcl
 
+# The ECO runs in two passes on the routed database, each in a session of its
+# own: the clock pass splits the core clock's top tree net (eco_clock.odb),
+# then the repair pass mends what extracted timing still misses (eco.odb).
+# Each pass legalizes only new and resized cells, destroys the wires of the
+# nets on them and routes those nets again.
+
+# REPAIR MARGINS
+# Slack in ps kept beyond zero. On run F1 the sign-off run read setup as this
+# flow's OpenRCX view did (-12.9 ps on the same 6 endpoints), but hold 3.4 ps
+# apart on the memory address inputs, so hold keeps 5 ps.
+set eco_setup_margin 2
+set eco_hold_margin 5
+
 # EXTRACTION SESSION
 # Extraction drops the router's patches from the database in memory, so each
 # database is extracted in a session of its own, which this script starts.
@@ -17,9 +30,6 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 }
 
 set ::clock_tree_built 1
-read_stage route
-set block [ord::get_db_block]
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock [join $clock_trunk_layers -]
 
 proc violations {} {
   set found {}
@@ -36,14 +46,187 @@ proc violations {} {
   return $found
 }
 
-# EXTRACTED PARASITICS
-# OpenRCX on the routed database. The kit has one rule set, so both corners
-# read the same file.
-set spef [file join $flow_dir eco_routed.spef]
-extract [file join $flow_dir route.odb] $spef
+proc clock_insertion {tag} {
+  set arrivals [dict values [sink_arrivals clk_core]]
+  puts [format "%s: clk_core insertion %.1f ps, skew %.1f ps over %d sinks at ss" $tag \
+    [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [llength $arrivals]]
+}
+
+# Every instance with its master, to tell new and resized cells afterwards.
+proc snapshot {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set kept $inst [list [[$inst getMaster] getName] [$inst getOrigin]]
+  }
+  return $kept
+}
+
+# LEGALIZATION
+# Cells that exist unchanged keep their place: only new and resized cells
+# move. Every net on a new, resized or moved cell, and every net in extra,
+# loses its wires, so the router draws it again from the incremental global
+# route. Returns the number of such nets.
+proc legalize_and_release {kept extra} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept $inst] && [lindex [dict get $kept $inst] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {100 60}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach net $extra {
+    dict set touched $net 1
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept $inst] && [dict get $kept $inst] eq [list [[$inst getMaster] getName] [$inst getOrigin]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $touched]
+}
+
+# DETAILED ROUTE
+# An ECO's detailed route can stop with DRT-1231 on a pin that no access
+# point of its routing window reaches, also on nets that were not touched.
+# The wires of every net on that pin's cell are then destroyed and the route
+# runs again, at most three times.
+proc route_changes {tag} {
+  set block [ord::get_db_block]
+  set report [file join $::report_dir ${tag}_drc.rpt]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set status [catch {detailed_route -output_drc $report -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$status} break
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $output]]
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt > 3} {
+      fail "detailed route of the $tag pass stopped: $message"
+    }
+    set released {}
+    foreach match $pins {
+      set pin [lindex $match 1]
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        fail "detailed route of the $tag pass stopped on $pin, which names no instance"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        lappend released [$net getName]
+      }
+    }
+    puts "$tag pass, route attempt $attempt: DRT-1231 on [llength $pins] pins, wires destroyed on\
+      [llength [lsort -unique $released]] nets: [lsort -unique $released]"
+  }
+  if {![design_is_routed -verbose]} {
+    fail "nets are left unrouted after the $tag pass"
+  }
+  set channel [open $report]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  if {$markers} {
+    fail "the router left $markers markers after the $tag pass"
+  }
+}
+
+# CLOCK PASS
+# In the tree builder's first level one buffer drives the four quarter
+# buffers over 400 um of trunk. On run F1 that net delayed the farthest
+# quarter by 43.8 ps of wire at ss, and the core clock's insertion was
+# 352.8 ps against 350. Each further load of that net gets a buffer of its
+# own beside the first, so that every quarter has a wire of its own.
+if {[info exists ::env(ECO_PASS)]} {
+  read_stage route
+  set block [ord::get_db_block]
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock [join $clock_trunk_layers -]
+  set spef [file join $flow_dir eco_routed.spef]
+  extract [file join $flow_dir route.odb] $spef
+  foreach corner $timing_corners {
+    read_spef -corner $corner $spef
+  }
+  clock_insertion "routed"
+
+  set kept [snapshot]
+  set released {}
+  global_route -start_incremental
+  set first [$block findInst tree_clk_core_l0_0]
+  if {$first eq "NULL"} {
+    fail "the core clock's tree has no first-level buffer tree_clk_core_l0_0"
+  }
+  set input [[input_iterm $first] getNet]
+  set output [[$first findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set rule [$output getNonDefaultRule]
+  set index 0
+  foreach iterm [lrange $loads 1 end] {
+    incr index
+    set net [add_clock_buffer [[$first getMaster] getName] tree_clk_core_l0_split_$index \
+      [$first getOrigin] $input]
+    $iterm disconnect
+    $iterm connect $net
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    lappend released $net
+  }
+  lappend released $input $output
+  puts "clock pass: tree_clk_core_l0_0 drove [llength $loads] loads, $index buffers added beside it"
+  set count [legalize_and_release $kept $released]
+  puts "clock pass: nets rerouted: $count"
+  global_route -end_incremental -congestion_report_file [file join $report_dir eco_clock_congestion.rpt]
+  check_placement -verbose
+  check_clock_cells
+  route_changes eco_clock
+  write_stage eco_clock
+  exit 0
+}
+
+file delete -force [file join $flow_dir eco_clock.odb]
+if {[catch {exec env ECO_PASS=clock openroad -no_init -exit [info script] >@ stdout 2>@ stderr} message]} {
+  fail "the clock pass stopped: $message"
+}
+if {![file exists [file join $flow_dir eco_clock.odb]]} {
+  fail "the clock pass wrote no eco_clock.odb"
+}
+
+# REPAIR PASS
+read_stage eco_clock
+set block [ord::get_db_block]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock [join $clock_trunk_layers -]
+set spef [file join $flow_dir eco_clock.spef]
+extract [file join $flow_dir eco_clock.odb] $spef
 foreach corner $timing_corners {
   read_spef -corner $corner $spef
 }
+clock_insertion "after the clock pass"
 set before [violations]
 
 set misses 0
@@ -51,83 +234,28 @@ foreach {corner delay count worst} $before {
   incr misses $count
 }
 if {!$misses} {
-  puts "nothing to repair, the routed database passes unchanged"
-  file copy -force [file join $flow_dir route.odb] [file join $flow_dir eco.odb]
+  puts "nothing to repair, the database of the clock pass passes unchanged"
+  file copy -force [file join $flow_dir eco_clock.odb] [file join $flow_dir eco.odb]
   exit 0
 }
 
-# REPAIR
-# Instances that exist now keep their place. Only new and resized cells move
-# in legalization, and only their nets and those of moved cells are rerouted.
-set kept {}
-foreach inst [$block getInsts] {
-  dict set kept $inst [[$inst getMaster] getName]
-}
+set kept [snapshot]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 0
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $kept $inst] && [dict get $kept $inst] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set origins {}
-foreach inst [$block getInsts] {
-  dict set origins $inst [$inst getOrigin]
-}
-detailed_placement -max_displacement {100 60}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# TOUCHED NETS
-# Every net on a new, resized or moved cell loses its wires, so the router
-# draws it again from the incremental global route.
-set touched {}
-foreach inst [$block getInsts] {
-  if {[dict exists $kept $inst] && [dict get $kept $inst] eq [[$inst getMaster] getName]
-    && [dict get $origins $inst] eq [$inst getOrigin]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $net 1
-    }
-  }
-}
-foreach net [dict keys $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "nets rerouted: [dict size $touched]"
-if {![dict size $touched]} {
-  puts "repair changed nothing, the routed database passes unchanged"
-  file copy -force [file join $flow_dir route.odb] [file join $flow_dir eco.odb]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+set count [legalize_and_release $kept {}]
+puts "nets rerouted: $count"
+if {!$count} {
+  puts "repair changed nothing, the database of the clock pass passes unchanged"
+  file copy -force [file join $flow_dir eco_clock.odb] [file join $flow_dir eco.odb]
   exit 0
 }
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 check_placement -verbose
 check_clock_cells
 check_slvt_share
-
-# DETAILED ROUTE
-detailed_route \
-  -output_drc [file join $report_dir eco_drc.rpt] \
-  -verbose 1
-if {![design_is_routed -verbose]} {
-  fail "nets are left unrouted after the ECO"
-}
-set channel [open [file join $report_dir eco_drc.rpt]]
-set markers [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-if {$markers} {
-  fail "the router left $markers markers after the ECO"
-}
+route_changes eco
 write_stage eco
 
 # RESULT
@@ -136,4 +264,5 @@ extract [file join $flow_dir eco.odb] $spef
 foreach corner $timing_corners {
   read_spef -corner $corner $spef
 }
+clock_insertion "after the repair pass"
 violations
