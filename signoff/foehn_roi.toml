@@ -41,3 +41,58 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement and scan_out is gated with scan_mode there"
+
+# CONSTANT OUTPUTS
+# Foehn-ROI interface, Detection port: bits 23:0 of a record are 0, the class
+# (0 to 31) leaves bits 39:37 at 0, and the tile column (below 120) and tile
+# row (below 68) leave bits 47 and 55 at 0.
+[[allow]]
+what = "constant_output"
+names = ["det_data[0]", "det_data[1]", "det_data[2]", "det_data[3]", "det_data[4]", "det_data[5]",
+         "det_data[6]", "det_data[7]", "det_data[8]", "det_data[9]", "det_data[10]", "det_data[11]",
+         "det_data[12]", "det_data[13]", "det_data[14]", "det_data[15]", "det_data[16]", "det_data[17]",
+         "det_data[18]", "det_data[19]", "det_data[20]", "det_data[21]", "det_data[22]", "det_data[23]",
+         "det_data[37]", "det_data[38]", "det_data[39]", "det_data[47]", "det_data[55]"]
+reason = "fixed fields of the detection record (Foehn-ROI interface, Detection port)"
+
+# CLOCK-DOMAIN CROSSINGS
+# Foehn-ROI plan, Clocks and resets: the three clocks are mutually
+# asynchronous; the ISP beats cross in a Gray-pointer FIFO and register
+# accesses in a four-phase handshake of two-stage synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_isp_rx.u_fifo.pointer_sync[*].u_write_pointer.data_in_reg"]
+reason = "the ISP FIFO's write pointer, Gray coded, into two-stage synchronizers in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_reg", "u_register_port.acknowledge_reg"]
+reason = "request and acknowledge of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_isp_rx.u_fifo.storage[*][*]_reg"]
+to = ["u_isp_rx.fifo_data[*]_reg", "u_isp_rx.sof_reg", "u_isp_rx.eol_reg"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_address[*]_reg", "u_register_port.held_wdata[*]_reg", "u_register_port.held_write_reg"]
+to = ["access_address[*]_reg", "access_wdata[*]_reg", "access_write_reg", "u_control_regs.classifier_weight_reg"]
+reason = "register access held stable by the register domain while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.core_read_data[*]_reg"]
+to = ["u_register_port.read_data[*]_reg"]
+reason = "read data held stable by the core domain while its synchronized acknowledge is high"
+
+# RESETS
+# Foehn-ROI interface, Resets: each reset input is asserted asynchronously and
+# released in every domain that it clears through a reset_sync. In test mode
+# scan_mode bypasses the synchronizers, so these entries hold in func only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_isp_n", "rst_reg_n"]
+modes = ["func"]
+reason = "reset inputs released through two-stage reset synchronizers in each domain they clear"
