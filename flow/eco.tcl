@@ -116,13 +116,13 @@ proc route_changes {tag} {
     set status [catch {detailed_route -output_drc $report -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$status} break
-    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $output]]
+    set pins [lsort -unique [lmap {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]]
     if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt > 3} {
       fail "detailed route of the $tag pass stopped: $message"
     }
     set released {}
-    foreach match $pins {
-      set pin [lindex $match 1]
+    foreach pin $pins {
+      # The database keeps the escaped brackets of the netlist's names.
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
       if {$inst eq "NULL"} {
