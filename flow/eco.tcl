@@ -48,7 +48,7 @@ proc violations {} {
 
 proc clock_insertion {tag} {
   set arrivals [dict values [sink_arrivals clk_core]]
-  puts [format "%s: clk_core insertion %.1f ps, skew %.1f ps over %d sinks at ss" $tag \
+  puts [format "%s: clk_core insertion %.1f ps, skew %.1f ps over %d sinks" $tag \
     [tcl::mathfunc::max {*}$arrivals] \
     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [llength $arrivals]]
 }
@@ -107,7 +107,7 @@ proc legalize_and_release {kept extra} {
 # An ECO's detailed route can stop with DRT-1231 on a pin that no access
 # point of its routing window reaches, also on nets that were not touched.
 # The wires of every net on that pin's cell are then destroyed and the route
-# runs again, at most three times.
+# runs again, at most eight times.
 proc route_changes {tag} {
   set block [ord::get_db_block]
   set report [file join $::report_dir ${tag}_drc.rpt]
@@ -117,7 +117,7 @@ proc route_changes {tag} {
     set output [utl::teeStringEnd]
     if {!$status} break
     set pins [lsort -unique [lmap {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt > 3} {
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt > 8} {
       fail "detailed route of the $tag pass stopped: $message"
     }
     set released {}
@@ -159,6 +159,7 @@ proc route_changes {tag} {
 # 352.8 ps against 350. Each further load of that net gets a buffer of its
 # own beside the first, so that every quarter has a wire of its own.
 if {[info exists ::env(ECO_PASS)]} {
+  set timing_corners {tt}
   read_stage route
   set block [ord::get_db_block]
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock [join $clock_trunk_layers -]
@@ -167,7 +168,7 @@ if {[info exists ::env(ECO_PASS)]} {
   foreach corner $timing_corners {
     read_spef -corner $corner $spef
   }
-  clock_insertion "routed"
+  clock_insertion "routed, at tt"
 
   set kept [snapshot]
   set released {}
@@ -199,6 +200,48 @@ if {[info exists ::env(ECO_PASS)]} {
   }
   lappend released $input $output
   puts "clock pass: tree_clk_core_l0_0 drove [llength $loads] loads, $index buffers added beside it"
+
+  # LEAF SLEW
+  # Sign-off holds every clock pin to 60 ps at tt, and on run F1 206 pins were
+  # over (worst 65.7 ps, which this extraction reads alike), all behind clock
+  # gates with 17 to 25 registers. A leaf driver with a sink over 57 ps gets a
+  # copy, fed like itself, that takes the half of its sinks on one side.
+  set leaf_slew_limit 57.0
+  set slow {}
+  foreach pin [clock_sinks clk_core] {
+    if {[get_property $pin slew_max] > $leaf_slew_limit} {
+      set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+      if {$driver ne ""} {
+        dict set slow [$driver getInst] 1
+      }
+    }
+  }
+  set copies 0
+  foreach driver [dict keys $slow] {
+    set output [[$driver findITerm [expr {[is_clock_gate $driver] ? "GCLK" : "Y"}]] getNet]
+    set entries [sink_entries $output]
+    if {[llength $entries] < 4} continue
+    set half [lindex [bisect $entries 1] 1]
+    set copy [odb::dbInst_create $block [$driver getMaster] [clean_name [plain_name $driver]]_leaf_split]
+    $copy setSourceType TIMING
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block [clean_name [plain_name $driver]]_leaf_split_clock]
+    $net setSigType CLOCK
+    [$copy findITerm [expr {[is_clock_gate $driver] ? "GCLK" : "Y"}]] connect $net
+    foreach entry $half {
+      [lindex $entry 2] disconnect
+      [lindex $entry 2] connect $net
+    }
+    $copy setLocation {*}[centroid $half]
+    $copy setPlacementStatus PLACED
+    lappend released $output
+    incr copies
+  }
+  puts "clock pass: [dict size $slow] leaf drivers with a sink over $leaf_slew_limit ps at tt, $copies split"
   set count [legalize_and_release $kept $released]
   puts "clock pass: nets rerouted: $count"
   global_route -end_incremental -congestion_report_file [file join $report_dir eco_clock_congestion.rpt]
