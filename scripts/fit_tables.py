@@ -56,11 +56,13 @@ def number(text, where):
 
 # SPEF
 class SpefNet:
-    __slots__ = ("pins", "caps", "ground", "coupling", "resistors")
+    __slots__ = ("pins", "caps", "ground_caps", "coupling_caps", "ground", "coupling", "resistors")
 
     def __init__(self):
         self.pins = {}
-        self.caps = {}
+        self.caps = {}            # ground and coupling together, per node
+        self.ground_caps = {}
+        self.coupling_caps = {}
         self.ground = 0.0
         self.coupling = 0.0
         self.resistors = []
@@ -144,13 +146,20 @@ def read_spef(path, wanted):
             if keyword == "*DELIMITER":
                 delimiter = fields[1]
                 continue
-            if keyword == "*C_UNIT":
-                capacitance_scale = float(fields[1]) * CAPACITANCE_UNITS[fields[2].upper()]
-                continue
-            if keyword == "*R_UNIT":
-                resistance_scale = float(fields[1]) * RESISTANCE_UNITS[fields[2].upper()]
+            if keyword in ("*C_UNIT", "*R_UNIT"):
+                units = CAPACITANCE_UNITS if keyword == "*C_UNIT" else RESISTANCE_UNITS
+                where = f"{path} line {line_number}"
+                if len(fields) != 3 or fields[2].upper() not in units:
+                    raise DataError(f"{where}: unreadable {keyword}")
+                scale = number(fields[1], where) * units[fields[2].upper()]
+                if keyword == "*C_UNIT":
+                    capacitance_scale = scale
+                else:
+                    resistance_scale = scale
                 continue
             if section == "map" and keyword.startswith("*") and keyword[1:].isdigit():
+                if len(fields) != 2:
+                    raise DataError(f"{path} line {line_number}: unreadable name map entry")
                 name_map[keyword[1:]] = fields[1]
                 continue
             if section in (None, "header", "map") and net is None:
@@ -170,6 +179,7 @@ def read_spef(path, wanted):
                     name = node(fields[1])
                     value = number(fields[2], where) * capacitance_scale
                     net.caps[name] = net.caps.get(name, 0.0) + value
+                    net.ground_caps[name] = net.ground_caps.get(name, 0.0) + value
                     net.ground += value
                 elif len(fields) == 4:
                     first, second = node(fields[1]), node(fields[2])
@@ -179,6 +189,7 @@ def read_spef(path, wanted):
                         raise DataError(f"{where}: neither node of the coupling belongs to {net_name}")
                     for name in own:
                         net.caps[name] = net.caps.get(name, 0.0) + value
+                        net.coupling_caps[name] = net.coupling_caps.get(name, 0.0) + value
                         net.coupling += value
                 else:
                     raise DataError(f"{where}: unreadable capacitance")
@@ -189,6 +200,8 @@ def read_spef(path, wanted):
                                       number(fields[3], where) * resistance_scale))
             else:
                 raise DataError(f"{where}: line outside any known section")
+    if section not in (None, "header", "map"):
+        raise DataError(f"{path} ends inside a net, so the file is truncated")
     if capacitance_scale is None:
         raise DataError(f"{path}: no *C_UNIT, so this is not a SPEF file")
     return nets
@@ -259,7 +272,8 @@ def read_layer_table(path):
     return text, table
 
 
-def read_side(directory, side, spef, wanted=None):
+def read_nets(directory, side, wanted=None):
+    """Nets and loads that correlate_wires.tcl wrote for one side, and the layer columns."""
     header, net_rows = read_table(directory / f"{side}_nets.tsv", ["net", "kind", "driver", "length"])
     layers = header[header.index("length") + 1:]
     _, load_rows = read_table(directory / f"{side}_loads.tsv", ["net", "driver", "load", "load_cap", "sta_delay"])
@@ -283,6 +297,11 @@ def read_side(directory, side, spef, wanted=None):
             continue
         nets[name]["loads"][plain(row["load"])] = (number(row["load_cap"], where),
                                                    number(row["sta_delay"], where))
+    return nets, layers
+
+
+def read_side(directory, side, spef, wanted=None):
+    nets, layers = read_nets(directory, side, wanted)
     parasitics = read_spef(spef, set(nets))
     missing = 0
     for name, net in nets.items():
