@@ -126,18 +126,21 @@ margins:
 	@mkdir -p $(LOGS)
 	$(OPENROAD) scripts/stage_margins.tcl 2>&1 | tee $(LOGS)/margins.log
 
-# The own checks all run, and the sign-off run follows, whatever any of them
-# finds. The target fails at the end if any of them failed. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
+# The sign-off run starts in the background and the own checks all run beside
+# it, whatever any of them finds. The target fails at the end if any of them
+# failed. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := check-clock four-state scan-shift correlate margins
 SIGNOFF_ARGS ?=
 
 signoff: gds
-	@failed=""; \
+	@mkdir -p $(LOGS); \
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	wait $$run || failed="$$failed signoff"; \
+	cat $(LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed" >&2; exit 1; fi
 
 clean:
