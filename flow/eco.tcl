@@ -105,41 +105,78 @@ proc legalize_and_release {kept extra} {
 
 # DETAILED ROUTE
 # An ECO's detailed route can stop with DRT-1231 on a pin that no access
-# point of its routing window reaches, also on nets that were not touched.
-# The wires of every net on that pin's cell are then destroyed and the route
-# runs again, at most eight times.
+# point of its routing window reaches, also on nets that were not touched,
+# and what it routed before the stop stays behind as shorts. Each attempt
+# therefore runs in a session of its own from the database as it was before
+# routing. The wires of every net on a cell that stopped an attempt are
+# destroyed in the next, at most eight times.
 proc route_changes {tag} {
+  set unrouted [file join $::flow_dir ${tag}_unrouted.odb]
+  set stopped [file join $::flow_dir ${tag}_stopped.txt]
+  write_db $unrouted
+  set released {}
+  file delete -force [file join $::flow_dir $tag.odb]
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+    file delete -force $stopped
+    set status [catch {exec env ECO_ROUTE=$tag ECO_RELEASE=$released ECO_STOPPED=$stopped \
+      openroad -no_init -exit [info script] >@ stdout 2>@ stderr}]
+    if {!$status} {
+      return
+    }
+    if {![file exists $stopped]} {
+      fail "detailed route of the $tag pass stopped, see the log above"
+    }
+    set channel [open $stopped]
+    set cells [read $channel]
+    close $channel
+    puts "$tag pass, route attempt $attempt: DRT-1231 on $cells"
+    lappend released {*}$cells
+  }
+  fail "detailed route of the $tag pass stopped with DRT-1231 eight times"
+}
+
+if {[info exists ::env(ECO_ROUTE)]} {
+  set tag $::env(ECO_ROUTE)
+  read_db [file join $flow_dir ${tag}_unrouted.odb]
   set block [ord::get_db_block]
-  set report [file join $::report_dir ${tag}_drc.rpt]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set status [catch {detailed_route -output_drc $report -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$status} break
-    set pins [lsort -unique [lmap {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt > 8} {
-      fail "detailed route of the $tag pass stopped: $message"
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock [join $clock_trunk_layers -]
+  if {![grt::have_routes]} {
+    fail "${tag}_unrouted.odb holds no global routes"
+  }
+  set nets {}
+  foreach name $::env(ECO_RELEASE) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "$name names no instance"
     }
-    set released {}
-    foreach pin $pins {
-      # The database keeps the escaped brackets of the netlist's names.
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        fail "detailed route of the $tag pass stopped on $pin, which names no instance"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-        lappend released [$net getName]
-      }
+      dict set nets [$net getName] 1
     }
-    puts "$tag pass, route attempt $attempt: DRT-1231 on [llength $pins] pins, wires destroyed on\
-      [llength [lsort -unique $released]] nets: [lsort -unique $released]"
+  }
+  puts "$tag pass: wires destroyed on [dict size $nets] nets of [llength $::env(ECO_RELEASE)] cells"
+
+  set report [file join $report_dir ${tag}_drc.rpt]
+  utl::teeStringBegin
+  set status [catch {detailed_route -output_drc $report -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$status} {
+    # The message escapes the brackets of bus bits as the database does.
+    set cells {}
+    foreach {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+    if {[string match *DRT-1231* $message] && [llength $cells]} {
+      set channel [open $::env(ECO_STOPPED) w]
+      puts $channel [lsort -unique $cells]
+      close $channel
+    }
+    fail "detailed route stopped: $message"
   }
   if {![design_is_routed -verbose]} {
     fail "nets are left unrouted after the $tag pass"
@@ -150,6 +187,8 @@ proc route_changes {tag} {
   if {$markers} {
     fail "the router left $markers markers after the $tag pass"
   }
+  write_db [file join $flow_dir $tag.odb]
+  exit 0
 }
 
 # CLOCK PASS
@@ -248,7 +287,6 @@ if {[info exists ::env(ECO_PASS)]} {
   check_placement -verbose
   check_clock_cells
   route_changes eco_clock
-  write_stage eco_clock
   exit 0
 }
 
@@ -299,7 +337,6 @@ check_placement -verbose
 check_clock_cells
 check_slvt_share
 route_changes eco
-write_stage eco
 
 # RESULT
 set spef [file join $flow_dir eco.spef]
