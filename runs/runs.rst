@@ -153,6 +153,15 @@ Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
      - 
      - 0 router markers
      - insertion 352.8 ps, skew 61.3 ps at SS; 616 slew misses
+   * - E1
+     - ca4e0a8 (flow 4183bb6 to 0a7cb6c)
+     - ECO clock pass on F1's routed database
+     - -33.5 (extracted)
+     - 
+     - -15.3 (extracted)
+     - 
+     - 0 router markers after three attempts
+     - insertion 354.2 ps, skew 95.4 ps at SS; 700 slew misses
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -197,3 +206,12 @@ not listed) and crossings (646 crossings not listed) open. The layout picture
 is runs/final.png.
 
 Records of the runs that decided something are in this folder, one file each.
+
+The whole sign-off of F1 (runs/f1_whole_signoff.rst) left rtl, drc, slack,
+clocks and electrical open. E1 is the first clock pass of the two-pass ECO.
+Its routes stopped twice with DRT-1231 on scan-enable pins of cells the ECO
+never touched, and routed clean on the third attempt, each from the unrouted
+database. The pass gave each quarter of the tree its own first-level buffer
+and split 21 leaf drivers, but the port buffer's wire to the four new buffers
+lost what the quarters gained, and the split leaves raised the skew, so these
+fixes move into the tree builder.

@@ -12,37 +12,48 @@ clock.
 
 ![routed layout](runs/final.png)
 
-**The block is not signed off.** Run F1 takes the frozen RTL through clock
-tree, detailed routing, fill and GDS, but a whole `make signoff` run has not
-been recorded yet, the ECO stage stops in its detailed route (DRT-1231), and
-the items in signoff/pending are open.
+**The block is not signed off.** The whole sign-off of run F1, the frozen RTL
+routed to GDS, ended SIGNOFF OPEN with 23 checks passed (runs/f1_whole_signoff.rst, figures
+in runs/signoff.csv). The rtl, drc, slack, clocks and electrical checks are
+open, each with its cause in signoff/pending, and three own targets are
+missed.
 
 ## Targets and results
 
-Figures come from the RTL of commit ca4e0a8 and the flow of commit 666f416
-(run F1 unless named); the runs are recorded in runs/runs.rst.
+Figures come from the whole sign-off run of run F1 (`make signoff
+FINISH_FROM=route SIGNOFF_ARGS=--record` at commit 4b9fcdd, RTL of commit
+ca4e0a8) unless another run is named. The runs are recorded in runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | `signoff --only bench` |
-| testbench, 12 runs | all pass | all pass (17 of 17 items) | `signoff --only bench` |
-| line and branch coverage | 90% | passes (3 of 3 items) | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control | CI dry run of 666f416 |
+| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F1 sign-off, bench |
+| testbench, 12 runs | all pass | 17 of 17 items | F1 sign-off, bench |
+| testbench on the synthesized and final netlists | all pass | pass | F1 sign-off, gatesim |
+| line and branch coverage | 90% | pass (3 of 3 items) | F1 sign-off, coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control | F1 sign-off, mutants |
 | logic cells | about 50,000 (ceiling 100,000) | 66,256 | S4 |
-| core clock 943 ps, setup at SS | WNS >= 0 | -12.9 ps extracted, 6 endpoints, before ECO | F1 |
-| hold at FF | >= 0 | -5.3 ps extracted, 2 endpoints, before ECO | F1 |
-| slew and capacitance | Liberty and SDC limits | 616 slew misses before ECO | F1 |
-| core insertion delay | at most 350 ps | 352.8 ps at SS, 277.0 at TT (func) | F1 |
-| core skew | at most 80 ps | 61.3 ps at SS, 54.6 at TT (func) | F1 |
+| final netlist against the RTL | proved | 2,131 registers unproved (one-hot state renamed by synthesis) | F1 sign-off, rtl |
+| core clock 943 ps, setup at SS | WNS >= 0 | -12.9 ps, 6 of 30,274 endpoints | F1 sign-off, slack |
+| hold at FF | >= 0 | -1.9 ps, 1 endpoint | F1 sign-off, slack |
+| slew and capacitance | Liberty and SDC limits | 608 slew misses at SS (scan enable of the gate copies) | F1 sign-off, electrical |
+| clock-pin slew at TT | at most 60 ps | 65.7 ps, 206 pins over | F1 sign-off, clocks |
+| core insertion delay | at most 350 ps | 352.8 ps at SS, 277.0 at TT | F1, scripts/check_clock.tcl |
+| core skew | at most 80 ps | 61.3 ps at SS, 54.6 at TT | F1, scripts/check_clock.tcl |
 | 3:2 outline, starting utilization | 53% | 275.4 x 183.6 um, 53.14% | P5 (CI floorplan check) |
-| SLVT share | at most 35% | 0.65% | F1 |
-| static IR drop per rail | at most 3% | not yet read on F1 | open |
-| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | not yet run on F1 (15.7% on a scratch run) | open |
-| stage margins | at most 20 ps optimistic | not yet run on F1 | open |
-| equivalence, LVS, grid, placement, antennas | pass | pass | F1, signoff logic and layout groups |
-| DRC | clean | not yet read on F1 | open |
-| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F1 |
-| four-state after reset | no unknown control output | none unknown | `make four-state` |
+| SLVT share | at most 35% | 0.65% | F1, scripts/check_clock.tcl |
+| static IR drop per rail | at most 3% | 2.23% (14.1 mV) | F1 sign-off, ir |
+| DRC | clean | 87 M6.W.3 and 8 M7.W.3 markers (clock trunk width) | F1 sign-off, drc |
+| equivalence, LVS, grid, placement, routing, crossings | pass | pass | F1 sign-off |
+| power on the workload | figure only | 103.9 mW, 89.8 of it the stated macro power | F1 sign-off, power |
+| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 35.7% at best, three attempts | F1, runs/f1_whole_signoff.rst |
+| stage margins | at most 20 ps optimistic | 496.3 ps at synthesis, 45.9 at global route | F1, scripts/stage_margins.tcl |
+| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F1 sign-off run |
+| four-state after reset | no unknown control output | none unknown | F1 sign-off run |
+
+The wire-delay target is missed after three attempts, and stays open with its
+best figure: coupling to neighbouring wires, which a global route cannot see,
+is 59% of the extracted capacitance, and even a factor fitted to each net
+alone brings only 70.1% of the nets within 10%.
 
 ## Layout of the repository
 
@@ -74,6 +85,8 @@ repository; `make tech` writes run-time copies into build/.
 
 Stages key on the content of their inputs, save a database in build/flow, and
 restart from the stage that changed. THREADS pins the thread count (default 8).
+FINISH_FROM=route fills and streams the routed database and leaves the ECO
+stage out.
 
 ## Own checks
 
@@ -93,6 +106,8 @@ ones marked with a star after the GDS, and then the sign-off command.
   chains of a netlist (the routed one at sign-off, the placed one in CI).
 - scripts/correlate_wires.tcl (*) compares the global-route wire delay with the
   OpenRCX extraction on nets over 50 um and fits per-layer R and C factors.
+  scripts/correlation_study.py splits the difference into its terms and tries
+  coupling from global-route congestion.
 - scripts/stage_margins.tcl (*) compares each stage's slack, after its margin,
   with the routed, extracted slack on the 200 worst endpoints.
 - The flow stops on an unconstrained endpoint, an SDC warning (a constraint that
@@ -106,4 +121,8 @@ reason from a report, a review or a failing test (Foehn-ROI plan, RTL freeze).
 
 ## Known issues
 
-See signoff/pending for every open item with its figure.
+See signoff/pending for every open item with its figure. The ECO stage
+(flow/eco.tcl) routes past DRT-1231 and repairs setup, hold and slews, but its
+clock pass raised the core skew to 95.4 ps at SS on F1 and gained no insertion
+delay. The clock fixes are planned in the tree builder instead
+(runs/f1_whole_signoff.rst, ECO on the routed database).
