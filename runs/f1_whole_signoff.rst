@@ -51,8 +51,12 @@ The open items have four causes.
   state feeds is unproved from there. A yosys proof of that cone with the
   recoding map from the synthesis log passes, and the bench passes on the final
   netlist (gatesim). A ``[[retimed]]`` entry for the state register, tried in
-  an rtl-only run, still left 2,129 registers unproved, so synthesis has to keep
-  the state machines' encoding (``-nofsm``).
+  an rtl-only run, still left 2,129 registers unproved. Synthesis with
+  ``-nofsm``, tried on the floorplan netlist of a scratch build, keeps the
+  state bits' names and 155 more logic cells, and leaves 1,806 unproved. The
+  check then finds no partner for the RTL's ``hrow_done_word`` among the
+  netlist's ``hrow_done_word[0]`` to ``[5]``, and ``u_proposal.window_base[0]``
+  differs. Neither is understood yet, so the synthesis change is not made.
 - drc: the clock trunk's rule draws M6 and M7 at exactly twice the minimum
   width, and the deck forbids a width that is an even multiple of the minimum
   (M6.W.3, M7.W.3). The trunk rule needs another width.
