@@ -80,3 +80,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_candidate_cycles"
 max = 2617                      # six candidates in a 15,704-cycle line time
+
+# OUTLINE
+# The 3:2 die of 53% starting utilization at RTL freeze: 275.4 x 183.6 um.
+[[goal]]
+figure = "die_area_um2"
+max = 50564
