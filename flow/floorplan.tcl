@@ -13,6 +13,8 @@ check_constraints
 set block [ord::get_db_block]
 
 # CORE SIZE
+# The outline is held, so a synthesis change moves only the starting
+# utilization, which the floorplan check reports.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,22 +26,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
 set site [tech_site]
 set site_width [dbu [$site getWidth]]
 set row_height [dbu [$site getHeight]]
-
-# Die height from (aspect * H - 2m) * (H - 2m) = core area.
-set a $die_aspect
+lassign $die_size die_width die_height
 set m $core_margin
-set die_height [expr {(2*$m*($a + 1) + sqrt(4*$m*$m*($a + 1)**2 - 4*$a*(4*$m*$m - $core_area))) / (2*$a)}]
-set row_count [expr {$height_step_rows * round(($die_height - 2*$m) / ($row_height * $height_step_rows))}]
-set core_height [expr {$row_count * $row_height}]
-set die_height [expr {$core_height + 2*$m}]
-set die_width [expr {$a * $die_height}]
 set core_width [expr {$die_width - 2*$m}]
+set core_height [expr {$die_height - 2*$m}]
+set row_count [expr {$core_height / $row_height}]
 set site_count [expr {$core_width / $site_width}]
+if {abs($row_count - $height_step_rows * round($row_count / $height_step_rows)) > 1e-6} {
+  fail "core height $core_height um is not a multiple of $height_step_rows rows"
+}
 if {abs($site_count - round($site_count)) > 1e-6} {
   fail "core width $core_width um is not a whole number of sites"
 }

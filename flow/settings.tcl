@@ -1,8 +1,8 @@
 # FLOORPLAN
 set place_site asap7sc7p5t
-set core_utilization 0.53       ;# cells of the synthesized netlist and macros over the core
-set utilization_tolerance 0.01  ;# the die height snaps to 2.16 um steps, 0.35 points either way
-set die_aspect 1.5              ;# width over height, wide side north and south
+set die_size {275.4 183.6}      ;# held since RTL freeze: 3:2, wide side north and south
+set core_utilization 0.53       ;# planned start, cells of the synthesized netlist and macros over the core
+set utilization_tolerance 0.01
 set core_margin 2.16            ;# eight rows, so that core edges lie on the row and M4 grids
 set height_step_rows 8          ;# 2.16 um keeps north-flush macro pins on M4 tracks
 set pin_channel 6.0             ;# between facing macro pin edges, blocked for cells

@@ -45,14 +45,21 @@ foreach library $macro_liberty_files {
 read_slang {*}$slang_options {*}$files
 hierarchy -check -top $top
 
+# REGISTER ARRAYS
+# Unpacked arrays come in as memories. They are mapped to flops word by word
+# before any memory pass can widen them or pull their read registers in, so
+# that every flop keeps the name of its array element.
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 # No generic ABC pass and no adder map. ABC maps the whole design once, to
 # the kit's gates, further down. Carry chains are built as Sklansky prefix
 # trees, since ABC keeps most of the ripple form that it is given, and the
 # classifier's 26-bit accumulate is the longest path of the core.
-synth -top $top -flatten -booth -noabc -run :fine
+synth -top $top -flatten -booth -nofsm -noabc -run :fine
 techmap -map +/techmap.v -map +/choices/sklansky.v
-synth -top $top -flatten -noabc -run fine:
+synth -top $top -flatten -nofsm -noabc -run fine:
 opt_clean -purge
 
 # INFERRED CLOCK GATES

@@ -2,7 +2,8 @@ source flow/common.tcl
 
 # TARGETS
 set target_utilization 0.53
-set target_aspect 1.5
+set target_outline {275.4 183.6}
+set target_die_area 50564
 set target_chains 8
 set target_signal_top M7
 set target_supply_layers {M8 M9}
@@ -44,8 +45,9 @@ foreach inst [$block getInsts] {
 # taps have grown the placed one since.
 set die_width [dbu [expr {[$die xMax] - [$die xMin]}]]
 set die_height [dbu [expr {[$die yMax] - [$die yMin]}]]
-verdict outline [expr {abs($die_width / $die_height - $target_aspect) < 1e-3 && $die_width > $die_height}] \
-  [format "die %.3f x %.3f um" $die_width $die_height]
+lassign $target_outline outline_width outline_height
+verdict outline [expr {abs($die_width - $outline_width) < 1e-3 && abs($die_height - $outline_height) < 1e-3 && $die_width * $die_height <= $target_die_area}] \
+  [format "die %.3f x %.3f um, %.1f um2 (held %.1f x %.1f, at most %d um2)" $die_width $die_height [expr {$die_width * $die_height}] $outline_width $outline_height $target_die_area]
 
 set recorded [odb::dbDoubleProperty_find $block starting_cell_area]
 if {$recorded eq "NULL"} {
