@@ -109,7 +109,22 @@ ci-flow: check-floorplan early scan-shift-placed
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-ci: ci-signoff four-state ci-flow $(TEST_TARGETS)
+# The function checks run in the background beside the flow to placement and
+# its checks, since the mutants alone take most of the time. The target fails
+# at the end if any part failed, and prints how long each took.
+ci:
+	@mkdir -p $(LOGS); \
+	failed=""; start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-signoff > $(LOGS)/ci_signoff.log 2>&1 & run=$$!; \
+	for target in four-state ci-flow $(TEST_TARGETS); do \
+	  begin=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  echo "ci: $$target took $$(( $$(date +%s) - begin )) s"; \
+	done; \
+	wait $$run || failed="$$failed ci-signoff"; \
+	cat $(LOGS)/ci_signoff.log; \
+	echo "ci: function checks and flow took $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed" >&2; exit 1; fi
 
 test: ci
 
@@ -145,3 +160,4 @@ signoff: gds
 
 clean:
 	rm -rf $(FLOW_BUILD) build/synth build/tech
+

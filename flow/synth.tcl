@@ -53,13 +53,39 @@ memory_collect
 memory_map
 
 # GENERIC SYNTHESIS
-# No generic ABC pass and no adder map. ABC maps the whole design once, to
-# the kit's gates, further down. Carry chains are built as Sklansky prefix
-# trees, since ABC keeps most of the ripple form that it is given, and the
-# classifier's 26-bit accumulate is the longest path of the core.
-synth -top $top -flatten -booth -nofsm -noabc -run :fine
+# Yosys's synth script, written out so that every optimization keeps
+# don't-care bits. Registers that hold a constant after their first load
+# (the quarter numbers in the classifier's best indices) stay flops, since
+# the RTL leaves them unknown until that load. No generic ABC pass and no
+# adder map: ABC maps the whole design once, to the kit's gates, further
+# down. Carry chains are built as Sklansky prefix trees, since ABC keeps most
+# of the ripple form that it is given, and the classifier's 26-bit
+# accumulate is the longest path of the core.
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
 techmap -map +/techmap.v -map +/choices/sklansky.v
-synth -top $top -flatten -nofsm -noabc -run fine:
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+hierarchy -check
+check
 opt_clean -purge
 
 # INFERRED CLOCK GATES
