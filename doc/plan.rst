@@ -568,11 +568,13 @@ Both are counted.
 Floorplan
 ---------
 
-The block is placed as one flat level. The outline is a 3:2 rectangle, wide
-side north and south, sized for 53% starting utilization (cells and macros
-over the core area).
+The block is placed as one flat level. Its outline is held at 275.4 x 183.6 um
+(50,563.4 um2), a 3:2 rectangle with the wide side north and south. The outline
+was set at RTL freeze for 53% starting utilization (cells and macros over the
+core area) and is no longer derived from each netlist, so a new netlist moves
+only the starting utilization.
 
-.. list-table:: Area at the start
+.. list-table:: Area at the start, run S4
    :header-rows: 1
 
    * - item
@@ -595,24 +597,300 @@ over the core area).
      - 14.63 x 6
      - 1
      - 87.8
-   * - logic cells, estimate
+   * - gates
      -
-     - about 50,000
-     - 8,000
+     - 52,298
+     - 4,360.4
+   * - flops
+     -
+     - 13,831
+     - 4,034.0
+   * - clock gates
+     -
+     - 113
+     - 29.7
+   * - buffers and ties
+     -
+     - 4,256
+     - 307.7
    * - total
      -
-     -
-     - 25,093
+     - 70,512
+     - 25,824.9
 
-At 53% the core needs 47,346 um2. The die is the 3:2 rectangle, and the core
-lies 2.16 um (eight rows) inside it on every side, so that the core edges fall
-on the row and M4 grids. The core height is rounded to a multiple of eight rows
+The 66,256 logic cells of run S4 are its gates, flops, clock gates and macros.
+Buffers and ties are not counted as logic cells, but their area is part of the
+starting utilization. Cell areas are the kit's Liberty areas, which equal the
+cells' footprints. Macro areas are LEF footprints, because the macros' Liberty
+models give only 16,728.0 um2 for the 14 of them.
+
+The core lies 2.16 um (eight rows) inside the die on every side, so that its
+edges fall on the row and M4 grids. Its height is a multiple of eight rows
 (2.16 um), which keeps the pins of macros placed flush with the north edge on
-M4 tracks. With the estimate above that gives a die of 272.16 x 181.44 um and a
-core of 267.84 x 177.12 um (4,960 sites of 0.054 um by 656 rows of 0.27 um), at
-52.9%. The cell area is an estimate, and the first synthesis fixes it. The
-floorplan script computes the outline from the synthesized netlist's cell area
-in the same way.
+M4 tracks. The core is 271.08 x 179.28 um (5,020 sites of 0.054 um by 664 rows
+of 0.27 um), or 48,599.2 um2. Run S4's cells and macros cover 25,824.9 um2 of
+it, so the starting utilization is 53.14%. At exactly 53% the 3:2 core would be
+664.9 rows high, and the outline takes the nearest multiple of eight. The
+floorplan check reports the starting utilization against 53% with a tolerance
+of 0.01, so a netlist must start between 52% and 54%. It also checks the die
+against the held outline and the area goal of 50,564 um2.
+
+Logic by unit
+~~~~~~~~~~~~~
+
+The flat netlist keeps no hierarchy, so the split by unit and kind comes from a
+second synthesis of the RTL of run S4 by ``scripts/area_breakdown.py``
+(``python3 scripts/area_breakdown.py`` after ``make tech``). It elaborates with
+the hierarchy kept and then runs the steps of the flow's synthesis for run S4
+without flattening, with the same adder map, flop mapping, clock-gate inference
+and ABC settings, so each unit is mapped as a module of its own. The naming,
+tie and port-buffer steps are left out, since they add no logic cell. Before
+mapping, every word-level cell is given a kind:
+
+- arithmetic: adders, subtractors, magnitude comparators, equality between two
+  signals, every cell of a classifier lane, and the proposal network's Booth
+  rows and carry-save compression, which the RTL writes out as gates
+- multiplexers: multiplexers, case selects and shifters
+- other logic: the rest, such as decoders and reductions, the clock gates, and
+  the enable and reset gating that mapping adds to flops
+
+Every net from one kind to another is kept through ABC, and each gate is
+counted with the kind of the kept net that it feeds. Gates that feed no kept
+net (flop enables and resets among them) are other logic. Memories are the
+macros in the SRAM wrappers, at their LEF footprints. The tables are generated
+by ``scripts/area_breakdown.py``.
+
+.. list-table:: Logic cells by unit
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - arithmetic
+     - multiplexers
+     - other logic
+     - memories
+     - total
+   * - ``u_isp_rx``
+     - 752
+     - 176
+     - 1,773
+     - 370
+     - 0
+     - 3,071
+   * - ``u_downscale``
+     - 289
+     - 426
+     - 28
+     - 471
+     - 0
+     - 1,214
+   * - ``u_row_buffer``
+     - 911
+     - 1,194
+     - 2,465
+     - 888
+     - 6
+     - 5,464
+   * - ``u_proposal``
+     - 4,580
+     - 8,625
+     - 7,309
+     - 1,373
+     - 3
+     - 21,890
+   * - ``u_candidate_queue``
+     - 283
+     - 204
+     - 692
+     - 998
+     - 1
+     - 2,178
+   * - ``u_scheduler``
+     - 9
+     - 84
+     - 9
+     - 23
+     - 0
+     - 125
+   * - ``u_patch_fetch``
+     - 957
+     - 79
+     - 2,031
+     - 1,990
+     - 0
+     - 5,057
+   * - ``u_classifier``
+     - 4,996
+     - 16,017
+     - 4,771
+     - 6,403
+     - 4
+     - 32,191
+   * - ``u_detection_out``
+     - 83
+     - 2
+     - 130
+     - 213
+     - 0
+     - 428
+   * - ``u_register_port``, ``u_control_regs``
+     - 1,024
+     - 433
+     - 867
+     - 1,361
+     - 0
+     - 3,685
+   * - top level and reset synchronizers
+     - 15
+     - 0
+     - 15
+     - 12
+     - 0
+     - 42
+   * - sum of the units
+     - 13,899
+     - 27,240
+     - 20,090
+     - 14,102
+     - 14
+     - 75,345
+
+.. list-table:: Area by unit, um2
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - arithmetic
+     - multiplexers
+     - other logic
+     - memories
+     - total
+   * - ``u_isp_rx``
+     - 219.3
+     - 16.9
+     - 128.3
+     - 28.7
+     - 0.0
+     - 393.2
+   * - ``u_downscale``
+     - 84.3
+     - 42.9
+     - 2.3
+     - 29.3
+     - 0.0
+     - 158.7
+   * - ``u_row_buffer``
+     - 265.6
+     - 109.1
+     - 185.3
+     - 57.1
+     - 8,426.9
+     - 9,044.0
+   * - ``u_proposal``
+     - 1,335.5
+     - 841.7
+     - 537.2
+     - 105.4
+     - 4,365.1
+     - 7,184.9
+   * - ``u_candidate_queue``
+     - 82.5
+     - 20.7
+     - 53.9
+     - 83.6
+     - 87.8
+     - 328.6
+   * - ``u_scheduler``
+     - 2.6
+     - 7.9
+     - 0.7
+     - 1.7
+     - 0.0
+     - 12.9
+   * - ``u_patch_fetch``
+     - 279.1
+     - 7.2
+     - 142.8
+     - 138.5
+     - 0.0
+     - 567.5
+   * - ``u_classifier``
+     - 1,456.8
+     - 1,448.1
+     - 373.6
+     - 445.2
+     - 4,213.4
+     - 7,937.1
+   * - ``u_detection_out``
+     - 24.2
+     - 0.2
+     - 11.2
+     - 15.9
+     - 0.0
+     - 51.5
+   * - ``u_register_port``, ``u_control_regs``
+     - 298.6
+     - 44.2
+     - 68.2
+     - 83.0
+     - 0.0
+     - 494.0
+   * - top level and reset synchronizers
+     - 5.2
+     - 0.0
+     - 1.0
+     - 0.6
+     - 0.0
+     - 6.9
+   * - sum of the units
+     - 4,053.8
+     - 2,538.9
+     - 1,504.4
+     - 989.2
+     - 17,093.2
+     - 26,179.4
+
+The units sum to 75,345 logic cells and 9,086.2 um2 without the macros, which
+is 13.7% and 7.9% above the flat netlist of run S4 (66,256 cells, 8,424.1 um2).
+The flop counts differ by only 68 (13,899 against 13,831). Most of the excess
+is the cost of the kept nets, because they stop ABC from merging logic across
+kinds. Mapped whole, without kept nets (option ``--whole-units``), the units
+sum to 68,674 cells and 8,586.2 um2, 3.6% and 1.9% above the flat netlist. The
+tables are for comparing units and kinds, and the flat netlist remains the
+measure of the block.
+
+Where the estimate was low
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This plan first estimated about 50,000 logic cells and 8,000 um2. Run S4 has
+66,256 cells, 33% more, but only 8,424.1 um2 of logic without the macros, 5%
+more. The mapped cells are smaller than the estimate assumed (0.127 um2 on
+average against 0.16 um2), so the estimate was low mainly in the count. The
+numbers point to the following:
+
+- Multiply-accumulate. The 32 classifier lanes take 22,573 cells in the
+  hierarchical run (705 a lane). Of these, 15,213 are arithmetic and 3,744 are
+  flops, 117 a lane. The proposal network's 16 Booth lanes, adder trees and
+  accumulators add 8,625 arithmetic cells. Arithmetic is 36% of the cells of
+  the hierarchical run but 28% of its logic area (2,538.9 um2).
+- Multiplexers. They take 20,090 cells (27%): 7,309 in the proposal network,
+  4,771 in the classifier, 2,465 in the row buffer, 2,031 in the patch fetch
+  and 1,684 in the ISP port's FIFO, whose 16 entries are flops.
+- Flops. The 13,831 flops of run S4 are 21% of the cells but 48% of the logic
+  area (4,034.0 um2), at 0.29 um2 each.
+- Pipelining for timing. Run S1, before the pipelining, had 11,050 flops and
+  63,972 logic cells. Run S4 has 2,781 more flops but only 2,284 more logic
+  cells, about a seventh of the excess, so the first RTL was already 28% over
+  the estimate.
+- Scan flops are not in the count. Synthesis maps plain
+  ``DFFHQNx1_ASAP7_75t_L`` flops, and the scan swap after the floorplan
+  replaces 13,816 of them (all but the reset synchronizers' last stages) with
+  ``SDFHx1`` cells, 0.073 um2 larger. That adds about 1,007 um2 (2.1 points of
+  utilization) to placement but no cell, and is most of the rise from 53.14% at
+  the start to 56.06% placed in run P5.
+- The pending row and the queue registers are small. The candidate queue is
+  2,178 cells and 240.8 um2 of logic, of which 283 cells are flops, the
+  pending row's 119 among them.
 
 Macros
 ~~~~~~
