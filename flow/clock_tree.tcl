@@ -115,7 +115,6 @@ proc mean {values} {
 # same depth, so that each sink sees the same number of buffers. A leaf buffer
 # drives each group, the level above them has a fanout of eight, and each
 # level further up a fanout of four, because those nets are long.
-set clock_leaf_sinks 24
 
 proc sink_entries {net} {
   set entries {}
@@ -181,11 +180,10 @@ proc bisection_depth {count leaf_size} {
   return $depth
 }
 
-# Sink groups of at most clock_leaf_sinks, as {x y iterm} lists. A group
-# whose sinks spread over more than clock_leaf_span (width plus height) is
-# split again, since its leaf net would otherwise set the latest arrival of
-# the whole tree (scattered gated registers gave 140 to 176 um nets).
-set clock_leaf_span 40.0
+# Sink groups of at most leaf_size, as {x y iterm} lists. A group whose sinks
+# spread over more than leaf_span (width plus height, in um) is split again,
+# since its leaf net would otherwise set the latest arrival of the whole tree
+# (scattered gated registers gave 140 to 176 um nets).
 
 proc entry_span {entries} {
   set xs [lmap entry $entries {lindex $entry 0}]
@@ -193,15 +191,15 @@ proc entry_span {entries} {
   return [dbu [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
-proc split_wide {cluster} {
-  if {[llength $cluster] < 2 || [entry_span $cluster] <= $::clock_leaf_span} {
+proc split_wide {cluster leaf_span} {
+  if {[llength $cluster] < 2 || [entry_span $cluster] <= $leaf_span} {
     return [list $cluster]
   }
   set halves [bisect $cluster 1]
-  return [concat [split_wide [lindex $halves 0]] [split_wide [lindex $halves 1]]]
+  return [concat [split_wide [lindex $halves 0] $leaf_span] [split_wide [lindex $halves 1] $leaf_span]]
 }
 
-proc leaf_clusters {iterms} {
+proc leaf_clusters {iterms leaf_size leaf_span} {
   set entries {}
   foreach iterm $iterms {
     lassign [iterm_location $iterm] x y
@@ -211,9 +209,9 @@ proc leaf_clusters {iterms} {
     return {}
   }
   set clusters {}
-  foreach cluster [bisect $entries [bisection_depth [llength $entries] $::clock_leaf_sinks]] {
+  foreach cluster [bisect $entries [bisection_depth [llength $entries] $leaf_size]] {
     if {[llength $cluster]} {
-      lappend clusters {*}[split_wide $cluster]
+      lappend clusters {*}[split_wide $cluster $leaf_span]
     }
   }
   return $clusters
@@ -246,10 +244,18 @@ proc build_clock_tree {root prefix leaf_size} {
     [lindex $entry 2] disconnect
   }
 
+  # Where the first level fans out to four quarters, it is four buffers side by
+  # side instead of one, so that each quarter's trunk has a driver of its own.
+  set quarters [expr {[llength $levels] > 1 && [lindex $levels 1] == 2}]
+  set middle [centroid $entries]
+
   set built {}
   set parents [list [list $root 0 [expr {[llength $leaves] - 1}]]]
   foreach level $levels {
     set span [expr {1 << ($depth - $level)}]
+    if {$level == 0 && $quarters} {
+      set span [expr {1 << ($depth - 2)}]
+    }
     if {$level == $depth} {
       set master $::clock_sink_buffer
     } elseif {$level >= $depth - 3} {
@@ -264,7 +270,8 @@ proc build_clock_tree {root prefix leaf_size} {
       for {set start $first} {$start <= $last} {incr start $span} {
         set points [concat {*}[lrange $leaves $start [expr {$start + $span - 1}]]]
         if {![llength $points]} continue
-        set net [add_clock_buffer $master ${prefix}_l${level}_$start [centroid $points] $parent_net]
+        set location [expr {$level == 0 ? $middle : [centroid $points]}]
+        set net [add_clock_buffer $master ${prefix}_l${level}_$start $location $parent_net]
         lappend nodes [list $net $start [expr {$start + $span - 1}]]
         lappend nets $net
       }

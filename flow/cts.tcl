@@ -39,6 +39,14 @@ set_wire_rc -clock -layers $clock_trunk_layers
 # gate, so that a gated register sees as many cells from the port as a free
 # one. The leaf drivers' inputs are then the sinks of one tree from the port.
 set gate_cell ICGx3_ASAP7_75t_L    ;# drives a leaf group about as fast as the leaf buffer
+
+# Leaf groups by driver. A gate copy drives more slowly than the leaf buffer:
+# on run F1 every clock pin over 60 ps at tt sat behind a gate with 17 to 25
+# registers.
+set buffer_leaf_sinks 24
+set buffer_leaf_span 40.0
+set gate_leaf_sinks 16
+set gate_leaf_span 32.0
 set trunk_nets {}
 foreach clock {clk_core clk_isp clk_reg} {
   set root [buffer_clock_port $clock [lindex $clock_tree_buffers end]]
@@ -58,7 +66,7 @@ foreach clock {clk_core clk_isp clk_reg} {
   }
 
   set index 0
-  foreach cluster [leaf_clusters $free] {
+  foreach cluster [leaf_clusters $free $buffer_leaf_sinks $buffer_leaf_span] {
     set net [add_clock_buffer $clock_sink_buffer leaf_${clock}_$index [centroid $cluster] $root]
     foreach entry $cluster {
       [lindex $entry 2] disconnect
@@ -80,7 +88,7 @@ foreach clock {clk_core clk_isp clk_reg} {
     }
     $gate swapMaster [[ord::get_db] findMaster $gate_cell]
     set number 0
-    foreach cluster [leaf_clusters $gated] {
+    foreach cluster [leaf_clusters $gated $gate_leaf_sinks $gate_leaf_span] {
       lassign [centroid $cluster] x y
       if {$number == 0} {
         set copy $gate
@@ -108,15 +116,20 @@ foreach clock {clk_core clk_isp clk_reg} {
     }
   }
 
+  # A memory clock pin takes the root buffer: with the leaf buffer, the
+  # classifier's activation memories were the latest sinks of the tree. The
+  # largest buffer found no legal place beside a memory's pins.
   foreach {memory_clock iterm} $memory_clocks {
     if {$memory_clock ne $clock} continue
-    set net [add_clock_buffer $clock_sink_buffer memory_[clean_name [plain_name [$iterm getInst]]] \
+    set net [add_clock_buffer $clock_root_buffer memory_[clean_name [plain_name [$iterm getInst]]] \
       [iterm_location $iterm] $root]
     $iterm connect $net
   }
 
-  # The tree above the leaf drivers, eight drivers to a buffer at the bottom.
-  set tree_levels($clock) [build_clock_tree $root tree_$clock 8]
+  # The tree above the leaf drivers, up to ten drivers to a buffer at the
+  # bottom, which keeps the core clock at seven levels with the smaller gated
+  # groups.
+  set tree_levels($clock) [build_clock_tree $root tree_$clock 10]
   lappend trunk_nets [[$block findBTerm $clock] getNet] $root
   foreach {level nets} [lrange $tree_levels($clock) 0 end-2] {
     lappend trunk_nets {*}$nets
@@ -124,8 +137,11 @@ foreach clock {clk_core clk_isp clk_reg} {
   puts "$clock: [llength $free] free registers, [llength $clock_gates] gates with $copies copies,\
     tree buffers by level [dict map {level nets} $tree_levels($clock) {llength $nets}]"
 }
+# Legalization may move a cell up to 100 um across and 60 um up or down,
+# because the buffer at a classifier memory's clock pin lay farther than the
+# default 27 um from any free row (DPL-0036).
 global_connect
-detailed_placement
+detailed_placement -max_displacement {100 60}
 
 # CLOCKS PROPAGATED
 # Port budgets count from the mean clock arrival, so the constraints are read
@@ -135,9 +151,10 @@ read_constraints
 
 # DELAY PADDING
 # Leaf drivers whose sinks arrive more than clock_pad_window before the latest
-# group get delay buffers in front of their clock input.
+# group get delay buffers in front of their clock input, never more than
+# their lead, because a padded group that overshoots sets the insertion delay.
 set clock_pad_window 30
-set pad_delay 20.0
+set pad_delay 28.0    ;# one BUFx4 pad at ss in the placement estimate, 27 to 29 ps
 foreach clock {clk_core clk_isp clk_reg} {
   for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
@@ -146,7 +163,7 @@ foreach clock {clk_core clk_isp clk_reg} {
     set padded 0
     dict for {driver times} $groups {
       set early [expr {$latest - [mean $times]}]
-      set count [expr {int(($early - $clock_pad_window / 2) / $pad_delay)}]
+      set count [expr {int(($early - 2.0) / $pad_delay)}]
       if {$early > $clock_pad_window && $count > 0} {
         pad_clock_pin [$driver findITerm [expr {[is_clock_gate $driver] ? "CLK" : "A"}]] $count \
           pad_[clean_name [plain_name $driver]]_$pass
@@ -159,17 +176,25 @@ foreach clock {clk_core clk_isp clk_reg} {
 }
 
 # TRUNK RULE
-# Double width and double spacing on the trunk layers, the default rule on
-# every other layer, for the port nets and every tree net above the last level
-# of tree buffers.
+# Wide wires on the trunk layers and the default rule on every other layer,
+# for the port nets and every tree net above the last level of tree buffers.
+# The deck forbids an even multiple of the minimum width on M6 and M7 (M6.W.3,
+# M7.W.3), and the width table allows 0.032, 0.16, 0.288 and up, so the trunk
+# takes 0.16 um with the 0.072 um spacing that wires over 0.033 um need.
+set trunk_width 0.16
+set trunk_spacing 0.072
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  set factor [expr {[$layer getName] in $clock_trunk_layers ? 2 : 1}]
-  lappend widths [$layer getName] [expr {$factor * [dbu [$layer getWidth]]}]
-  lappend spacings [$layer getName] [expr {$factor * [dbu [$layer getSpacing]]}]
+  if {[$layer getName] in $clock_trunk_layers} {
+    lappend widths [$layer getName] $trunk_width
+    lappend spacings [$layer getName] $trunk_spacing
+  } else {
+    lappend widths [$layer getName] [dbu [$layer getWidth]]
+    lappend spacings [$layer getName] [dbu [$layer getSpacing]]
+  }
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net $trunk_nets {
@@ -177,7 +202,7 @@ foreach net $trunk_nets {
 }
 puts "trunk nets under clock_trunk: [llength $trunk_nets]"
 global_connect
-detailed_placement
+detailed_placement -max_displacement {100 60}
 
 # TREE FIGURES
 estimate_parasitics -placement
@@ -186,13 +211,19 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
+# The gate copies share their original's enable and scan enable nets. The
+# functional constraints hold scan_en and scan_mode constant, so repair_design
+# would leave those nets unbuffered: they are released for it, as at placement.
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
 repair_design
+set_case_analysis 0 $scan_controls
 set margin [dict get $stage_margins clock_tree]
 repair_timing -setup -setup_margin [dict get $margin setup] -repair_tns 100
 repair_timing -hold -hold_margin [dict get $margin hold] -setup_margin [dict get $margin setup]
 
 # LEGALIZATION
-detailed_placement
+detailed_placement -max_displacement {100 60}
 check_placement -verbose
 check_clock_cells
 check_slvt_share

@@ -2,11 +2,10 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source flow/tech/clock_cells.tcl
 
-# The ECO runs in two passes on the routed database, each in a session of its
-# own: the clock pass splits the core clock's top tree net (eco_clock.odb),
-# then the repair pass mends what extracted timing still misses (eco.odb).
-# Each pass legalizes only new and resized cells, destroys the wires of the
-# nets on them and routes those nets again.
+# The ECO repairs what extracted timing still misses on the routed database:
+# sizes, buffers and hold buffers, never the clock tree. It legalizes only new
+# and resized cells, destroys the wires of the nets on them and routes those
+# nets again.
 
 # REPAIR MARGINS
 # Slack in ps kept beyond zero. On run F1 the sign-off run read setup as this
@@ -106,10 +105,12 @@ proc legalize_and_release {kept extra} {
 # DETAILED ROUTE
 # An ECO's detailed route can stop with DRT-1231 on a pin that no access
 # point of its routing window reaches, also on nets that were not touched,
-# and what it routed before the stop stays behind as shorts. Each attempt
+# and what it routed before the stop stays behind as shorts. It can also stop
+# with DRT-0206 when a net that it ripped up and routed again leaves a pin
+# unvisited (run E1: a trunk net beside new hold buffers). Each attempt
 # therefore runs in a session of its own from the database as it was before
-# routing. The wires of every net on a cell that stopped an attempt are
-# destroyed in the next, at most eight times.
+# routing, and the next attempt destroys the wires of every net on a cell
+# that stopped the last one, or of the net itself, at most eight times.
 proc route_changes {tag} {
   set unrouted [file join $::flow_dir ${tag}_unrouted.odb]
   set stopped [file join $::flow_dir ${tag}_stopped.txt]
@@ -127,12 +128,12 @@ proc route_changes {tag} {
       fail "detailed route of the $tag pass stopped, see the log above"
     }
     set channel [open $stopped]
-    set cells [read $channel]
+    set objects [read $channel]
     close $channel
-    puts "$tag pass, route attempt $attempt: DRT-1231 on $cells"
-    lappend released {*}$cells
+    puts "$tag pass, route attempt $attempt stopped on: $objects"
+    lappend released {*}$objects
   }
-  fail "detailed route of the $tag pass stopped with DRT-1231 eight times"
+  fail "detailed route of the $tag pass stopped eight times"
 }
 
 if {[info exists ::env(ECO_ROUTE)]} {
@@ -144,13 +145,21 @@ if {[info exists ::env(ECO_ROUTE)]} {
     fail "${tag}_unrouted.odb holds no global routes"
   }
   set nets {}
-  foreach name $::env(ECO_RELEASE) {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      fail "$name names no instance"
+  foreach {kind name} $::env(ECO_RELEASE) {
+    if {$kind eq "net"} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        fail "$name names no net"
+      }
+      set released [list $net]
+    } else {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fail "$name names no instance"
+      }
+      set released [lmap iterm [$inst getITerms] {$iterm getNet}]
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
+    foreach net $released {
       if {$net eq "NULL" || [$net isSpecial]} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -159,7 +168,7 @@ if {[info exists ::env(ECO_ROUTE)]} {
       dict set nets [$net getName] 1
     }
   }
-  puts "$tag pass: wires destroyed on [dict size $nets] nets of [llength $::env(ECO_RELEASE)] cells"
+  puts "$tag pass: wires destroyed on [dict size $nets] nets of [expr {[llength $::env(ECO_RELEASE)] / 2}] cells and nets"
 
   set report [file join $report_dir ${tag}_drc.rpt]
   utl::teeStringBegin
@@ -167,13 +176,21 @@ if {[info exists ::env(ECO_ROUTE)]} {
   set output [utl::teeStringEnd]
   if {$status} {
     # The message escapes the brackets of bus bits as the database does.
-    set cells {}
-    foreach {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-      lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set objects {}
+    if {[string match *DRT-1231* $message]} {
+      foreach {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+        dict set objects [string range $pin 0 [expr {[string last / $pin] - 1}]] cell
+      }
+    } elseif {[string match *DRT-0206* $message]} {
+      foreach {whole net} [regexp -all -inline {checkConnectivity break, net (\S+)} $output] {
+        dict set objects $net net
+      }
     }
-    if {[string match *DRT-1231* $message] && [llength $cells]} {
+    if {[dict size $objects]} {
       set channel [open $::env(ECO_STOPPED) w]
-      puts $channel [lsort -unique $cells]
+      dict for {name kind} $objects {
+        puts $channel [list $kind $name]
+      }
       close $channel
     }
     fail "detailed route stopped: $message"
@@ -191,123 +208,16 @@ if {[info exists ::env(ECO_ROUTE)]} {
   exit 0
 }
 
-# CLOCK PASS
-# In the tree builder's first level one buffer drives the four quarter
-# buffers over 400 um of trunk. On run F1 that net delayed the farthest
-# quarter by 43.8 ps of wire at ss, and the core clock's insertion was
-# 352.8 ps against 350. Each further load of that net gets a buffer of its
-# own beside the first, so that every quarter has a wire of its own.
-if {[info exists ::env(ECO_PASS)]} {
-  set timing_corners {tt}
-  read_stage route
-  set block [ord::get_db_block]
-  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock [join $clock_trunk_layers -]
-  set spef [file join $flow_dir eco_routed.spef]
-  extract [file join $flow_dir route.odb] $spef
-  foreach corner $timing_corners {
-    read_spef -corner $corner $spef
-  }
-  clock_insertion "routed, at tt"
-
-  set kept [snapshot]
-  set released {}
-  global_route -start_incremental
-  set first [$block findInst tree_clk_core_l0_0]
-  if {$first eq "NULL"} {
-    fail "the core clock's tree has no first-level buffer tree_clk_core_l0_0"
-  }
-  set input [[input_iterm $first] getNet]
-  set output [[$first findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set rule [$output getNonDefaultRule]
-  set index 0
-  foreach iterm [lrange $loads 1 end] {
-    incr index
-    set net [add_clock_buffer [[$first getMaster] getName] tree_clk_core_l0_split_$index \
-      [$first getOrigin] $input]
-    $iterm disconnect
-    $iterm connect $net
-    if {$rule ne "NULL"} {
-      $net setNonDefaultRule $rule
-    }
-    lappend released $net
-  }
-  lappend released $input $output
-  puts "clock pass: tree_clk_core_l0_0 drove [llength $loads] loads, $index buffers added beside it"
-
-  # LEAF SLEW
-  # Sign-off holds every clock pin to 60 ps at tt, and on run F1 206 pins were
-  # over (worst 65.7 ps, which this extraction reads alike), all behind clock
-  # gates with 17 to 25 registers. A leaf driver with a sink over 57 ps gets a
-  # copy, fed like itself, that takes the half of its sinks on one side.
-  set leaf_slew_limit 57.0
-  set slow {}
-  foreach pin [clock_sinks clk_core] {
-    if {[get_property $pin slew_max] > $leaf_slew_limit} {
-      set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
-      if {$driver ne ""} {
-        dict set slow [$driver getInst] 1
-      }
-    }
-  }
-  set copies 0
-  foreach driver [dict keys $slow] {
-    set output [[$driver findITerm [expr {[is_clock_gate $driver] ? "GCLK" : "Y"}]] getNet]
-    set entries [sink_entries $output]
-    if {[llength $entries] < 4} continue
-    set half [lindex [bisect $entries 1] 1]
-    set copy [odb::dbInst_create $block [$driver getMaster] [clean_name [plain_name $driver]]_leaf_split]
-    $copy setSourceType TIMING
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      }
-    }
-    set net [odb::dbNet_create $block [clean_name [plain_name $driver]]_leaf_split_clock]
-    $net setSigType CLOCK
-    [$copy findITerm [expr {[is_clock_gate $driver] ? "GCLK" : "Y"}]] connect $net
-    foreach entry $half {
-      [lindex $entry 2] disconnect
-      [lindex $entry 2] connect $net
-    }
-    $copy setLocation {*}[centroid $half]
-    $copy setPlacementStatus PLACED
-    lappend released $output
-    incr copies
-  }
-  puts "clock pass: [dict size $slow] leaf drivers with a sink over $leaf_slew_limit ps at tt, $copies split"
-  set count [legalize_and_release $kept $released]
-  puts "clock pass: nets rerouted: $count"
-  global_route -end_incremental -congestion_report_file [file join $report_dir eco_clock_congestion.rpt]
-  check_placement -verbose
-  check_clock_cells
-  route_changes eco_clock
-  exit 0
-}
-
-file delete -force [file join $flow_dir eco_clock.odb]
-if {[catch {exec env ECO_PASS=clock openroad -no_init -exit [info script] >@ stdout 2>@ stderr} message]} {
-  fail "the clock pass stopped: $message"
-}
-if {![file exists [file join $flow_dir eco_clock.odb]]} {
-  fail "the clock pass wrote no eco_clock.odb"
-}
-
-# REPAIR PASS
-read_stage eco_clock
+# ROUTED TIMING
+read_stage route
 set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock [join $clock_trunk_layers -]
-set spef [file join $flow_dir eco_clock.spef]
-extract [file join $flow_dir eco_clock.odb] $spef
+set spef [file join $flow_dir eco_routed.spef]
+extract [file join $flow_dir route.odb] $spef
 foreach corner $timing_corners {
   read_spef -corner $corner $spef
 }
-clock_insertion "after the clock pass"
+clock_insertion "routed"
 set before [violations]
 
 set misses 0
@@ -315,21 +225,39 @@ foreach {corner delay count worst} $before {
   incr misses $count
 }
 if {!$misses} {
-  puts "nothing to repair, the database of the clock pass passes unchanged"
-  file copy -force [file join $flow_dir eco_clock.odb] [file join $flow_dir eco.odb]
+  puts "nothing to repair, the routed database passes unchanged"
+  file copy -force [file join $flow_dir route.odb] [file join $flow_dir eco.odb]
   exit 0
 }
 
+# REPAIR
+# The tree's cells and nets are held, so that repair never changes the tree.
+# Scan enable nets are released for repair_design, as at placement.
+set held 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set_dont_touch [get_nets [$net getName]]
+  set driver [net_driver $net]
+  if {$driver ne "" && [is_tree_cell [$driver getInst]]} {
+    set_dont_touch [get_cells [[$driver getInst] getName]]
+  }
+  incr held
+}
+puts "clock nets held: $held"
+
 set kept [snapshot]
 global_route -start_incremental
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
 repair_design
+set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set count [legalize_and_release $kept {}]
 puts "nets rerouted: $count"
 if {!$count} {
-  puts "repair changed nothing, the database of the clock pass passes unchanged"
-  file copy -force [file join $flow_dir eco_clock.odb] [file join $flow_dir eco.odb]
+  puts "repair changed nothing, the routed database passes unchanged"
+  file copy -force [file join $flow_dir route.odb] [file join $flow_dir eco.odb]
   exit 0
 }
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
