@@ -1112,14 +1112,19 @@ Clock tree and timing budgets
 
 The core clock enters at the middle of the north edge, and its root buffer
 stands just inside. The tree uses LVT buffers and inverters only (the
-requirements also allow RVT). Its trunk runs on M6 and M7 with double width
-and double spacing (0.064 um each). The clock gates are the RTL's
+requirements also allow RVT). Its trunk runs on M6 and M7 at 0.16 um width
+and 0.072 um spacing. The deck forbids an even multiple of the minimum width
+on both layers (M6.W.3, M7.W.3), so double width is not allowed, and 0.16 um is
+the narrowest wide entry of the layers' width table. Wires wider than 0.033 um
+need the 0.072 um spacing. The clock gates are the RTL's
 ``clock_gate`` instances (one per unit and per classifier lane group), and
 synthesis infers register-enable gating only where no RTL gate stands, so no
 clock path passes more than one gate. The 14 SRAM clock pins are added to the
 register tree after it is built. Each carries 25 fF in the kit's model, about
 fifty flop clock pins, so each gets its own leaf buffer at the top of its pin
-edge, balanced to the same target. Insertion delay must be at most 350 ps and
+edge, balanced to the same target. The memory buffers are ``BUFx16f`` cells,
+because the ``BUFx12f`` leaf buffer left the classifier's activation memories
+as the latest sinks of the tree. Insertion delay must be at most 350 ps and
 skew at most 80 ps at every corner, because the NoC bridge and the vision DSP
 take their trees from the same root.
 
@@ -1127,8 +1132,10 @@ Latency budget
 ~~~~~~~~~~~~~~
 
 The farthest sinks are the south corners of the core, half its width plus its
-height from the root, 134 + 177 = 311 um. On double-width M6 a 100 um segment
-has about 590 ohm and 18 fF. An LVT buffer of the ``BUFx12f_ASAP7_75t_L`` class
+height from the root, 136 + 179 = 315 um. The first plan took the trunk at
+double width (0.064 um), where a 100 um segment of M6 has about 590 ohm and
+18 fF. The 0.16 um trunk has about 240 ohm there, scaled by width, so the
+figures below are on the safe side. An LVT buffer of the ``BUFx12f_ASAP7_75t_L`` class
 driving it and the next buffer (about 20 fF) takes about 30 ps at SS in the
 kit's Liberty, and the wire adds about 7 ps. With 5% OCV we budget 40 ps for
 each 100 um of trunk. With the kit's default clock wire (about 51 ohm/um) a
@@ -1168,6 +1175,70 @@ it (250 to 330 ps), which meets the skew cap with 20 ps left for the extracted
 layout. Sinks near the root, the classifier array among them, get their delay
 from extra buffer levels. At TT and FF the cells are faster while the wires are
 not, so skew is checked at each corner and not scaled from SS.
+
+Tree levels
+~~~~~~~~~~~
+
+The tree is built by the flow's own builder, level by level from the port.
+The root buffer drives four first-level buffers in the middle of the core, one
+for each quarter, so that each quarter's trunk has a driver of its own. Below
+them, a buffer for each quarter, then sixteen and then 128 buffers feed the
+leaf drivers, eight or nine to each. A leaf driver is a ``BUFx12f`` for up to
+24 free registers, a copy of the unit's clock gate (``ICGx3``) for up to 16 gated
+registers, or the buffer of one memory, and no group spans more than 40 um
+(32 um for a gated group). A gate copy drives more slowly than the leaf
+buffer, and on run F1 every clock pin over 60 ps at TT sat behind a gate with
+17 to 25 registers. Leaf drivers that are more than 30 ps early get ``BUFx4``
+pads of about 28 ps each at their input, never more than their lead, since a
+padded group that overshoots sets the insertion delay of the whole tree.
+
+The budget below holds the latest sink to 310 ps at SS in the placement
+estimate, which leaves 20 ps for extraction under the 330 ps that we aim at on
+the routed layout (the limit is 350 ps). On run F1 the routed tree read 29 ps
+more than its estimate, with the trunk at double width. The estimate takes the
+trunk at the minimum width, so the wide trunk reads faster once extracted. The
+last column is the latest arrival at each level's input in the estimate of
+trial run F2 (``scripts/check_clock.tcl`` on its tree database, SS, func mode).
+
+.. list-table:: Core clock latency by level at SS
+   :header-rows: 1
+
+   * - level
+     - cells
+     - budget at the input, ps
+     - run F2, mean and latest, ps
+   * - root buffer (``BUFx24``)
+     - 1
+     - 15
+     - 10.2, 10.2
+   * - first level (``BUFx24``)
+     - 4
+     - 65
+     - 58.3, 58.4
+   * - quarter buffers (``BUFx24``)
+     - 4
+     - 120
+     - 109.6, 119.5
+   * - level 4 (``BUFx16f``)
+     - 16
+     - 170
+     - 153.4, 171.4
+   * - level 7 (``BUFx12f``)
+     - 128
+     - 215
+     - 193.8, 217.4
+   * - leaf drivers, after their pads
+     - 1,070
+     - 270
+     - 248.9, 281.2
+   * - register and memory clock pins
+     - 13,187
+     - 310
+     - 285.7, 302.8
+
+The latest sink of run F2 arrives at 302.8 ps with 33.3 ps of skew, against
+324.0 ps and 37.1 ps in the tree estimate of run F1. Its latest leaf drivers
+are 11 ps over their budget, and they are the padded groups.
 
 Port budgets
 ~~~~~~~~~~~~

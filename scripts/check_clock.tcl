@@ -106,6 +106,54 @@ if {$skew > $skew_limit} {
   miss [format "skew %.1f ps over %.0f ps" $skew $skew_limit]
 }
 
+# LATENCY BY LEVEL
+# Arrival at the input of each level of the core clock's tree, for the
+# budget in the plan. The leaf drivers are the cells that drive the sinks.
+set levels {}
+set leaf_inputs {}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {$name eq "clk_core_root"} {
+    set level "root buffer"
+  } elseif {[regexp {^tree_clk_core_l(\d+)_} $name -> number]} {
+    set level "tree level $number"
+  } else {
+    continue
+  }
+  dict lappend levels $level [input_iterm $inst]
+}
+foreach pin $sinks {
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  set input [expr {[is_clock_gate $inst] ? [$inst findITerm CLK] : [input_iterm $inst]}]
+  dict set leaf_inputs $input 1
+}
+puts "clk_core latency by level at $corner, ps:"
+foreach level [lsort -dictionary [dict keys $levels]] {
+  set times {}
+  foreach iterm [dict get $levels $level] {
+    set time [latest_arrival [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] clk_core]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times]} {
+    puts [format "  %-14s input mean %6.1f max %6.1f over %d cells" $level [mean $times] [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+}
+set times {}
+foreach iterm [dict keys $leaf_inputs] {
+  set time [latest_arrival [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] clk_core]
+  if {$time ne ""} {
+    lappend times $time
+  }
+}
+puts [format "  %-14s input mean %6.1f max %6.1f over %d cells" "leaf drivers" [mean $times] [tcl::mathfunc::max {*}$times] [llength $times]]
+set times [lmap entry $arrivals {lindex $entry 1}]
+puts [format "  %-14s clock mean %6.1f max %6.1f over %d pins" "sinks" [mean $times] [tcl::mathfunc::max {*}$times] [llength $times]]
+
 # GATES PER CLOCK PATH
 set stacked 0
 foreach clock {clk_core clk_isp clk_reg} {
