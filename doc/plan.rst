@@ -1523,9 +1523,13 @@ bad input:
   instances). If the constraints limit the slew on clock paths, it also reads
   the slew at every pin of the tree.
 - Correlation (``scripts/correlate_wires.tcl``, ``scripts/stage_margins.tcl``).
-  They compare global-route wire delay with OpenRCX on nets over 50 um (90%
-  within 10%) and each stage's slack with routed, extracted slack on the 200
-  worst endpoints (never more than 20 ps optimistic).
+  They compare global-route wire delay with OpenRCX on nets over 50 um and
+  each stage's slack with routed, extracted slack on the 200 worst endpoints
+  (never more than 20 ps optimistic). A net counts as correlated when the
+  global-route wire delay to each of its loads is within 10% of the extracted
+  one, and 90% of the nets must count. Beside that share the script prints the
+  share of nets whose latest load alone is within 10%, which is not the
+  target.
 - Queue model. ``scripts/queue_model.py`` regenerates the tables of Queue
   sizing.
 
