@@ -161,3 +161,4 @@ signoff: gds
 clean:
 	rm -rf $(FLOW_BUILD) build/synth build/tech
 
+include flow/views.mk

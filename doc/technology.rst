@@ -1,0 +1,336 @@
+Foehn-ROI technology notes
+==========================
+
+Foehn-ROI is built on the ASAP7 kit as the OpenROAD flow scripts install it
+(``$FLOW_HOME/platforms/asap7``), with the 7.5-track cell library in three
+threshold flavours and the kit's fakeram macros. These notes give the choices
+that we made on top of the kit, with the figures of the run that backs each
+one, so that a later block can start from them. Every figure here comes from
+run F1, the frozen RTL routed to GDS (Runs, and F1: whole sign-off), unless
+another run is named.
+
+Kit files and corners
+---------------------
+
+``make tech`` runs ``flow/tech/make_tech.tcl``, which writes the technology
+setup into ``build/tech`` from the installed kit. No kit file is kept in the
+repository. The script does four things:
+
+- it unpacks the kit's compressed Liberty, so that every reader takes the same
+  plain files, and copies the rest
+- it copies the technology LEF, the cell LEFs of the three flavours and the
+  macro LEFs
+- it writes plain lists of the Liberty files for each corner, with and without
+  SLVT, and of the LEF files
+- it writes ``build/tech/tech.tcl``, which every stage sources, with the file
+  lists and the layer limits below
+
+The stage is keyed on the content of ``flow/tech`` and on the kit's location,
+so it runs again only when one of them changes. The other files of
+``flow/tech`` are sourced by the stages on top of the setup: the don't-use
+list, the clock tree cells, the layer RC table and the stage margins.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - supply
+     - temperature
+     - used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup, power and static IR drop
+   * - TT
+     - 0.70 V
+     - 25 C
+     - clock-pin slew
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold sign-off
+
+Each corner reads the kit's AO, OA, INVBUF, SIMPLE and SEQ groups of every
+flavour it allows. The kit's SRAM threshold flavour is left out of the setup,
+so no stage can use it.
+
+The memories have a single typical Liberty view, which serves every corner.
+The constraints derate their cell delays by 10% (0.90 early, 1.10 late)
+instead of the 5% of the other cells, and every figure that depends on a
+memory's timing or power is an estimate.
+
+The kit has one set of OpenRCX extraction rules (``rcx_patterns.rules``,
+model 0), which we use at every corner. The SPEF is therefore the same at SS,
+TT and FF, and the corners differ only in their cells.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - use
+   * - M1
+     - cell pins and supply rails, no routing
+   * - M2
+     - supply rails along the rows, and signal routing
+   * - M3 to M7
+     - signal routing
+   * - M4 to M7
+     - clock routing, with the trunk on M6 and M7
+   * - M4
+     - pins on the west and east edges
+   * - M5
+     - pins on the north and south edges
+   * - M5 to M7
+     - power straps over the core and the macros
+   * - M8 and M9
+     - supply mesh only, whose M9 straps are the block's supply pins
+
+The clock trunk nets carry a rule of double width and double spacing on M6
+and M7. The deck forbids a width that is an even multiple of the minimum on
+those layers (M6.W.3 and M7.W.3), and F1 had 87 and 8 markers from the trunk.
+A later block should give the trunk another width.
+
+pdngen's default via arrays break the deck's spacing between M6 and M7 and
+between M8 and M9. We connect M6 to M7 with a cut pitch of 0.078 um and M8 to
+M9 with 0.114 um (``flow/settings.tcl``). With these, the grid of M7 straps
+0.544 um wide and M8 and M9 straps 1.6 um wide left no marker in the windows
+that F1's deck run checked (107 of the die's 532).
+
+Threshold voltage
+-----------------
+
+Synthesis maps to LVT and RVT only. SLVT enters through timing repair alone,
+and its share must stay at or below 35% of the standard-cell instances.
+Taps, fillers, decaps and macros are not counted, since none of them has a
+flavour choice. Every stage that repairs timing checks the share
+(``check_slvt_share``) and stops above the limit.
+
+Run F1 used SLVT for 0.65% of its instances (562 of 86,679), read by the clock
+check on the final layout.
+
+Clock tree cells
+----------------
+
+The tree is built from LVT buffers alone, with ``BUFx16f_ASAP7_75t_L`` at the
+root and ``BUFx12f_ASAP7_75t_L`` at the leaves:
+
+- tree buffers: ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and
+  ``BUFx24``, LVT
+- also allowed on clock nets, for repair and hand edits: the same buffers in
+  RVT, ``INVx4``, ``INVx8``, ``INVx13``, ``CKINVDCx8``, ``CKINVDCx12`` and
+  ``CKINVDCx20``, LVT and RVT
+- clock gates: ``ICGx1``, ``ICGx2`` and ``ICGx3``, LVT and RVT, which are
+  gates and not tree cells
+
+The tree builder draws its balancing loads from any inverter, SLVT ones too,
+so it runs with ``-dont_use_dummy_load``. The clock check fails any buffer or
+inverter on a clock net outside this list.
+
+Don't-use list
+--------------
+
+Every stage keeps these cells out (``flow/tech/dont_use.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - reason
+   * - ``DFFHQx4_ASAP7_75t_*``
+     - It has Q but no scan twin, and every functional flop is swapped for an
+       SDFH cell in the layout.
+   * - ``DFFLQ*_ASAP7_75t_*``
+     - Falling-edge flop. Every register of the design is rising-edge, so a
+       mapped one would make a half-cycle path.
+   * - ``SDFL*_ASAP7_75t_*``
+     - Falling-edge scan flop, barred for the same reason.
+   * - ``DHL*_ASAP7_75t_*``, ``DLL*_ASAP7_75t_*``
+     - Latches. The RTL has none, and no chain mixes clocks, so no lockup
+       latch is needed either.
+   * - ``*xp33_ASAP7_75t_*``, ``*xp25_ASAP7_75t_*``
+     - A third and a quarter of the unit drive, whose slew grows fast with
+       load at SS. The kit's own flow bars them too.
+   * - ``*xp2_ASAP7_75t_*``
+     - ``NAND5xp2`` and ``NOR5xp2``, five stacked inputs at a fifth of the
+       unit drive.
+   * - ``*x1p*_ASAP7_75t_*``
+     - ``NAND2x1p5`` and ``NOR2x1p5``, which the kit's flow bars to ease
+       congestion. The x1 and x2 sizes cover their range.
+   * - ``FAx1_ASAP7_75t_*``, ``HAxp5_ASAP7_75t_*``
+     - Full and half adder of the kit's adder map, which synthesis leaves out.
+
+Synthesis also keeps these out, and later stages may use them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - reason
+   * - ``*_ASAP7_75t_SL``
+     - SLVT enters only through timing repair, within its 35% share.
+   * - ``SDFH*_ASAP7_75t_*``
+     - Scan flops come in by the swap after the floorplan, which keeps each
+       register's name.
+   * - ``ICG*_ASAP7_75t_*``
+     - Clock gates come only from the RTL's ``clock_gate`` and from the
+       clock-gating pass, never from mapping.
+   * - ``HB*_ASAP7_75t_*``
+     - Delay cells, kept for hold repair.
+   * - ``CKINVDC*_ASAP7_75t_*``
+     - Wide clock inverters, kept for clock nets.
+   * - ``DFFHQNx3_ASAP7_75t_*``
+     - Flops are mapped at x1, and repair may size them once they are SDFH.
+
+Wire RC before extraction
+-------------------------
+
+Placement and global routing estimate wires from the per-layer table of
+``flow/tech/layer_rc.tcl``, in the Liberty units (kohm/um and fF/um). M1 to
+M7 take the kit's own fit. The kit gives M1 a negative capacitance, so a
+minute positive value stands in, and it gives M8 and M9 no resistance, which
+stops the drop analysis, so those two take the minimum-width sheet values of
+the extraction rules.
+
+.. list-table:: Layer RC
+   :header-rows: 1
+
+   * - layer
+     - resistance, kohm/um
+     - capacitance, fF/um
+   * - M1
+     - 7.04175e-2
+     - 1e-10
+   * - M2
+     - 4.62311e-2
+     - 1.84542e-1
+   * - M3
+     - 3.63251e-2
+     - 1.53955e-1
+   * - M4
+     - 2.03083e-2
+     - 1.89434e-1
+   * - M5
+     - 1.93005e-2
+     - 1.71593e-1
+   * - M6
+     - 1.18619e-2
+     - 1.76146e-1
+   * - M7
+     - 1.25311e-2
+     - 1.47030e-1
+   * - M8
+     - 8.4e-3
+     - 1.47030e-1
+   * - M9
+     - 8.9e-3
+     - 1.47030e-1
+
+Vias V1 to V3 take 1.72e-2 kohm, V4 and V5 1.18e-2, V6 and V7 8.20e-3 and V8
+6.30e-3. Before routing, signal wires are estimated at 3.23151e-2 kohm/um and
+1.73323e-1 fF/um. Clock wires take M5's values, since the trunk runs on M5 to
+M7, where the kit's clock figure (51 ohm/um) is a lower-layer average.
+
+Correlation with extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared the Elmore delay from driver to each load after global routing
+with the OpenRCX extraction of the routed layout, on the 4,264 nets over
+50 um of run F1. The target is 90% of those nets with every load within 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate
+     - nets within 10%
+   * - the table above
+     - 22.9%
+   * - per-layer R and C fitted to the routed totals
+     - 19.6%
+   * - coupling taken from each route's global-route congestion
+     - 35.7%
+   * - a factor fitted to each net alone (bound)
+     - 70.1%
+
+The fitted totals agree with extraction within a few percent on every layer,
+so the spread lies inside the nets. Coupling is 59% of the extracted
+capacitance and depends on the neighbouring wires, which a global route does
+not see, and nets with ten loads or more are routed as trees that differ from
+the Steiner tree. No per-layer table can meet the target, and it stays open
+with 35.7% as its best figure. The table above is kept, and the fitted one is
+recorded in ``runs/tables/layer_rc_f1.tcl``.
+
+.. list-table:: Layer fit on F1 (estimate factors that bring total R and C to extraction)
+   :header-rows: 1
+
+   * - layer
+     - R factor
+     - C factor
+   * - M2
+     - 0.615
+     - 0.836
+   * - M3
+     - 0.987
+     - 1.057
+   * - M4
+     - 1.068
+     - 1.105
+   * - M5
+     - 0.978
+     - 0.936
+   * - M6
+     - 0.962
+     - 0.950
+   * - M7
+     - 0.987
+     - 1.163
+
+Stage margins
+-------------
+
+Each stage repairs setup and hold to a margin above zero
+(``flow/tech/margins.tcl``), so that its report is no more than 20 ps
+optimistic against routed, extracted slack on the 200 worst endpoints.
+Synthesis has ideal clocks, no wires and no scan mux, placement adds wire
+estimates, the tree adds real skew, and global routing adds the routed layers.
+
+.. list-table:: Stage margins, ps
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - most optimistic on F1
+     - fitted setup on F1
+   * - synthesis
+     - 120
+     - 0
+     - 496.3
+     - 600
+   * - placement
+     - 60
+     - 0
+     - 413.4
+     - 455
+   * - clock tree
+     - 40
+     - 20
+     - 148.2
+     - 170
+   * - global route
+     - 20
+     - 10
+     - 45.9
+     - 50
+
+Every stage missed the 20 ps target on F1 (200 worst endpoints at SS). The
+fitted margins are not adopted. Placement is 22.5 ps pessimistic on average,
+and its largest misses are the enables of clock-gate copies, which do not
+exist before the tree, while the clock-tree row's worst endpoint is a
+memory's write data. Margins sized for these few paths would make every stage
+repair hundreds of picoseconds that routing never asks for. A later block
+should give the clock-gate enables the tree's latency at placement, and the
+memory inputs a margin of their own. The fitted table is recorded in
+``runs/tables/margins_f1.tcl``.
