@@ -43,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: tech synth floorplan pdn place ci ci-flow ci-signoff check-floorplan early signoff test clean \
+.PHONY: tech synth floorplan pdn place ci ci-flow ci-signoff check-floorplan early signoff test clean formal \
 	four-state scan-shift scan-shift-placed correlate margins
 
 # TECHNOLOGY SETUP
@@ -105,6 +105,11 @@ scan-shift-placed: $(FLOW_BUILD)/place.v
 
 ci-flow: check-floorplan early scan-shift-placed
 
+# MUTANT PROOFS
+# Proofs that mutants which no run can catch leave the ports unchanged.
+formal:
+	$(MAKE) -C formal OUT=$(CURDIR)/build/formal
+
 # Each --only run gets its own folder, since a run empties its folder first.
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
@@ -116,7 +121,7 @@ ci:
 	@mkdir -p $(LOGS); \
 	failed=""; start=$$(date +%s); \
 	$(MAKE) --no-print-directory ci-signoff > $(LOGS)/ci_signoff.log 2>&1 & run=$$!; \
-	for target in four-state ci-flow $(TEST_TARGETS); do \
+	for target in four-state formal ci-flow $(TEST_TARGETS); do \
 	  begin=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	  echo "ci: $$target took $$(( $$(date +%s) - begin )) s"; \
@@ -144,7 +149,7 @@ margins:
 # The sign-off run starts in the background and the own checks all run beside
 # it, whatever any of them finds. The target fails at the end if any of them
 # failed. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := check-clock four-state scan-shift correlate margins
+OWN_CHECKS := check-clock four-state formal scan-shift correlate margins
 SIGNOFF_ARGS ?=
 
 signoff: gds

@@ -520,7 +520,9 @@ module proposal_net (
   logic         block_end_now;
 
   assign commit_wanted = pweight_req & !commit_busy;
-  assign pass_start = (sequencer == IDLE) & !commit_wanted & pass_wanted & fill_active & ((fill_words != 6'd0) | fill_complete) & !pass_busy & !emit_busy;
+  // An abandon that pops in the cycle a pass would start on the row being
+  // filled drops that row, so the pass must not start.
+  assign pass_start = (sequencer == IDLE) & !commit_wanted & pass_wanted & fill_active & ((fill_words != 6'd0) | fill_complete) & !pass_busy & !emit_busy & !pass_abort;
 
   // The word holding column + 2 is read during the taps of column. Its
   // flags and addresses are set up when the column advances.

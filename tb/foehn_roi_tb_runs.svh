@@ -750,6 +750,35 @@
                    model.write_row_absolute, model.candidates.size(), three_pairs, silent));
     if (model.write_row_absolute < 3 * SEQUENCE_MODULUS) fail("stimulus: the sequence number wrapped fewer than three times");
     if (three_pairs < 8) fail("stimulus: too few patches span three bank pairs");
+
+    // ABANDONED FRAMES AFTER CONTENDED ROW WRITES
+    // Patch reads take a pair before the odd line's read and write of a
+    // word, which then waits in the write queue. Patches across three pairs
+    // meet the pair of the rows being written, so these frames pass every
+    // tile and are not drained: their candidates are evaluated while the
+    // next frame arrives. Each is followed by a frame abandoned by a short
+    // odd line in the last row of its tile row, after its first words. That
+    // tile row gives no tile, and every record is checked against the model.
+    // The first short line has the shortest length of the range.
+    level = all_bright(64, 40);
+    prepare(64, 40, level, frame, threshold, 15);
+    configure_geometry(64, 40);
+    set_threshold(threshold);
+    cfg_detection = -128;
+    reg_write_word(ADDR_CLASSIFIER_CONFIG, classifier_config());
+    for (int k = 0; k < 2; k++) begin
+      int length;
+      send_frame(frame, 0, 0);
+      frame = make_frame(64, 40, level);
+      length = (k == 0) ? 17 : rng.range(17, 56);
+      send_lines(frame, 0, 30, 0, 0);
+      send_line(frame, 31, length, length - 1, 0);
+      frame = make_frame(64, 40, level);
+    end
+    send_frame(frame);
+    finish_checks();
+    check_counters("abandoned frames");
+    if (model.frames_abandoned != 2) fail("stimulus: two abandoned frames expected");
   endtask
 
   // TILE POSITIONS
