@@ -1541,4 +1541,10 @@ there). That commit holds the last changes that placed timing asked for, the
 proposal queue's head register and the split requantization (Clock tree and
 timing budgets). After the freeze an RTL change needs a reason from a report,
 a review or a failing test, and the commit that makes it names that reason.
+
+One change has followed the freeze, at commit 81549ae. A frame abandoned by a
+short odd line in the last row of a tile row had that tile row scored when the
+abandon reached the proposal network in the cycle that the row's pass started.
+The run frames now sends such a line (17 beats), which failed on the frozen
+RTL, and a pass no longer starts in the cycle of an abandon of its row.
 Testbench, constraints and flow may still change.
