@@ -62,26 +62,28 @@ alone brings only 70.1% of the nets within 10%.
 | rtl/ | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | models/ | behavioural models of the two kit macros that ship none (fakeram7_64x256, fakeram7_64x28) |
 | tb/ | top-level testbench and reference model, written from the specification |
+| formal/ | SBY proofs that the mutants no run can catch leave the ports unchanged |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | technology setup (flow/tech), one Tcl script per stage, back.mk |
 | scripts/ | own checks: floorplan and scan targets, clock insertion and skew, queue model |
 | signoff/ | sign-off configuration, locked limits, open items (pending) |
-| doc/ | plan (the specification), interface, integration notes, design review |
+| doc/ | plan (the specification), interface, integration notes, technology notes, design review |
 | runs/ | runs table and run records |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is the sign-off of
 this block: only its SIGNOFF PASS counts. It also needs Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of
+OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. No kit file is copied into the
 repository; `make tech` writes run-time copies into build/.
 
 ## Use
 
-    bash .ci/run            # the test command: function checks, four-state, flow through placement, scan shift
+    bash .ci/run            # the test command: function checks, four-state, mutant proofs, flow through placement, scan shift
     make place              # technology setup, synthesis, floorplan, power grid, placement
     make signoff            # the whole flow and the sign-off run (hours)
+    make views              # hand-off views from the final database, each read back by its tool
 
 Stages key on the content of their inputs, save a database in build/flow, and
 restart from the stage that changed. THREADS pins the thread count (default 8).
@@ -110,6 +112,11 @@ ones marked with a star after the GDS, and then the sign-off command.
   coupling from global-route congestion.
 - scripts/stage_margins.tcl (*) compares each stage's slack, after its margin,
   with the routed, extracted slack on the 200 worst endpoints.
+- formal/ (*, make formal) proves that mutants 5 (for the allowed FRAME_BEATS
+  values), 26 and 104 of the sign-off draw leave the ports unchanged; each
+  proof has tasks with a change that reaches the ports, which must fail.
+- scripts/check_views.tcl (make views) reads every hand-off view back with
+  the tool that consumes it.
 - The flow stops on an unconstrained endpoint, an SDC warning (a constraint that
   matches nothing), an illegal macro, an unconnected supply or a marker left
   by the detailed router.
@@ -118,6 +125,9 @@ ones marked with a star after the GDS, and then the sign-off command.
 
 The RTL is frozen at commit ca4e0a8. After the freeze an RTL change needs a
 reason from a report, a review or a failing test (Foehn-ROI plan, RTL freeze).
+One such change has landed, at commit 81549ae: a frame abandoned in the cycle
+that a pass starts on its row had that tile row scored, which the run frames
+now shows.
 
 ## Known issues
 
