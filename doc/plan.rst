@@ -903,7 +903,7 @@ gap between macros of less than 14 um, a row too short for a tap. Every macro
 also has a halo of 3.0 um east and west and 1.08 um north and south. Channel
 nets leave on M5 to M7, partly over the macros, which block only M1 to M4, and
 the hold buffers and first registers stand at the channel's mouth. The tall
-macros are 84 um in a core 177.12 um high, so no two 84 um macros may share an
+macros are 84 um in a core 179.28 um high, so no two 84 um macros may share an
 x range.
 
 ::
@@ -1003,13 +1003,12 @@ x range.
      - back of CW1, across a channel
    * - Q
      - ``u_candidate_queue.store``
-     - 134.95
+     - 145.75
      - 95.04
      - R0
-     - scheduler
+     - queue writers, the scheduler's reads come round
 
-The positions follow from the estimated outline and move with the synthesized
-one. The floorplan script finds each macro by query and places it by these
+The positions follow from the held outline. The floorplan script finds each macro by query and places it by these
 rules, snapped to the site grid. The instance names are those of the
 architecture, at the level of their wrappers.
 
@@ -1025,8 +1024,8 @@ architecture, at the level of their wrappers.
 - The classifier array sits in the north band west of its memories, from about
   x = 110 to 205 um and y = 110 um to the north edge, next to the clock root.
   Its placed density must stay at or below 70%.
-- The queue macro stands 10.8 um above the south row over the middle of the row
-  buffer, with room below it for the registers at the channel mouths. The
+- The queue macro stands 10.8 um above the south row, 10.8 um east of the
+  middle of the row buffer with its pins toward the writers on the west, with room below it for the registers at the channel mouths. The
   scheduler and the per-bank registers sit there too, and the patch fetch
   between the row buffer and the classifier array.
 - The proposal logic and the downscaler sit in the north-west above PW and the

@@ -139,13 +139,17 @@ if {$north_east_start <= $south_row_end} {
     $north_east_start $south_row_end]
 }
 
-# Candidate queue above the middle of the row buffer. Its pins face east, toward the
-# scheduler's head prefetch, which lies further from it than the writers on the west.
+# Candidate queue above the middle of the row buffer. Its pins face west, toward the
+# writers, which hold 36 of its 64 signal pins, and it stands east of the middle by
+# queue_offset. Facing east, toward the scheduler's head prefetch, left the pins'
+# logic centre 7 um west of the macro's centre in the placement of commit 81549ae,
+# and the read nets only go round a 14.6 um macro.
+set queue_offset 10.8
 set queue [lindex $queue_store 0]
 set row_buffer_middle [expr {([dbu [[[lindex $row_banks 0] getBBox] xMin]] + $south_row_end) / 2}]
-set queue_x [snap_up $row_buffer_middle $core_lx $site_width]
+set queue_x [snap_up [expr {$row_buffer_middle + $queue_offset}] $core_lx $site_width]
 set queue_y [snap_up [expr {$south_row_top + $queue_clearance}] $core_ly [expr {$row_height * $height_step_rows}]]
-place_memory $queue $queue_x $queue_y MY
+place_memory $queue $queue_x $queue_y R0
 
 set errors [check_macros]
 if {$errors ne {}} {
