@@ -162,6 +162,24 @@ Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
      - 
      - 0 router markers after three attempts
      - insertion 354.2 ps, skew 95.4 ps at SS; 700 slew misses
+   * - F2
+     - ca4e0a8 (flow 4813560, tree of d21087a)
+     - global route (trial of the new tree)
+     - +20.3
+     - 0
+     - +12.3
+     - 0
+     - 
+     - tree estimate 302.8 ps insertion, 33.3 ps skew at SS; 60% utilization
+   * - F3
+     - ca4e0a8 (flow d21087a)
+     - detailed route, ECO
+     - -7.2 (extracted, before the ECO)
+     - 
+     - 0 below zero (extracted, before the ECO)
+     - 0
+     - 0 router markers
+     - insertion 339.6 ps, skew 61.3 ps at SS; 68,002 logic cells
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -215,3 +233,9 @@ database. The pass gave each quarter of the tree its own first-level buffer
 and split 21 leaf drivers, but the port buffer's wire to the four new buffers
 lost what the quarters gained, and the split leaves raised the skew, so these
 fixes move into the tree builder.
+
+F2 and F3 rebuild the clock tree in the tree stage and keep register names in
+synthesis (runs/f3_clock_tree_rebuild.rst). F2 took the new tree to global
+route as a trial. F3 is the whole flow of commit d21087a from a clean build
+folder: its routed tree reads 339.6 ps insertion at SS, against 352.8 ps on
+F1.
