@@ -247,11 +247,17 @@ puts "clock nets held: $held"
 
 set kept [snapshot]
 global_route -start_incremental
+# The delay cells are kept for hold alone: on run F3 repair_design put 13 of
+# them on long nets, whose wires exist only after the route, so neither it nor
+# repair_timing saw their load, and setup fell to -73.0 ps once extracted.
+set delay_cells [get_lib_cells */HB*]
+set_dont_use $delay_cells
 set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
 repair_design
 set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set count [legalize_and_release $kept {}]
 puts "nets rerouted: $count"
