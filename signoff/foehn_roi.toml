@@ -43,16 +43,16 @@ stage = "layout"
 reason = "the chains are stitched after global placement and scan_out is gated with scan_mode there"
 
 # CONSTANT OUTPUTS
-# Foehn-ROI interface, Detection port: bits 23:0 of a record are 0, the class
-# (0 to 31) leaves bits 39:37 at 0, and the tile column (below 120) and tile
-# row (below 68) leave bits 47 and 55 at 0.
+# Foehn-ROI interface, Detection port: bits 23:0 of a record are 0. Bits 39:37,
+# 47 and 55 are 0 in every record too (class below 32, tile column below 120,
+# tile row below 68), but synthesis keeps them as flops, which hold the 0 only
+# after their first load, so they are no constant outputs.
 [[allow]]
 what = "constant_output"
 names = ["det_data[0]", "det_data[1]", "det_data[2]", "det_data[3]", "det_data[4]", "det_data[5]",
          "det_data[6]", "det_data[7]", "det_data[8]", "det_data[9]", "det_data[10]", "det_data[11]",
          "det_data[12]", "det_data[13]", "det_data[14]", "det_data[15]", "det_data[16]", "det_data[17]",
-         "det_data[18]", "det_data[19]", "det_data[20]", "det_data[21]", "det_data[22]", "det_data[23]",
-         "det_data[37]", "det_data[38]", "det_data[39]", "det_data[47]", "det_data[55]"]
+         "det_data[18]", "det_data[19]", "det_data[20]", "det_data[21]", "det_data[22]", "det_data[23]"]
 reason = "fixed fields of the detection record (Foehn-ROI interface, Detection port)"
 
 # CLOCK-DOMAIN CROSSINGS
