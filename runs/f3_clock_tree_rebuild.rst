@@ -149,6 +149,47 @@ before padding was already at 319.6 ps.
     ff min: 0 endpoints below zero, worst 0.0 ps
     slew limit misses: 408
 
+Sign-off of F3
+--------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` on F3. When this record was
+written the command had finished these checks, and was still running drc,
+macros, routing, gatesim and mutants:
+
+- Passed: lock, size, design, placement, grid, equiv, crossings, coverage,
+  bench (17 of 17), lvs, parasitics, corners, power, exceptions, constrained,
+  sdc and ir. clocks and rtl passed every item of their own and failed only
+  because the pending list still held their F1 rows, which are now removed.
+- structure failed on five det_data bits that the configuration listed as
+  constant outputs. Synthesis now keeps them as flops, and the list has been
+  corrected.
+- slack: hold passes at every corner, setup at SS misses by 73.0 ps on nine
+  endpoints (the ECO above).
+- electrical: 104 slew misses at SS, worst 0.79 ns at ``scan_out_gate_0/B``,
+  then the ECO's wire buffers, and 2 to 3 capacitance misses on those buffers.
+
+The own checks on F3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scripts/check_clock.tcl, func
+     - insertion 339.9, 269.4 and 229.2 ps and skew 61.6, 56.6 and 54.3 ps at
+       SS, TT and FF, passed
+   * - scripts/four_state.py
+     - passed, and failed on every bad input
+   * - scripts/scan_shift.py
+     - 8 of 8 chains of the routed netlist, and the broken copy failed on
+       exactly its two chains
+   * - scripts/correlate_wires.tcl
+     - 23.3% of 4,259 nets with every load within 10%, 32.3% by latest load
+       (target 90%)
+   * - scripts/stage_margins.tcl
+     - most optimistic 311.9, 262.1, 129.5 and 127.1 ps at synthesis,
+       placement, clock tree and global route (limit 20)
+
 What went wrong or was not checked
 ----------------------------------
 

@@ -12,43 +12,48 @@ clock.
 
 ![routed layout](runs/final.png)
 
-**The block is not signed off.** The whole sign-off of run F1, the frozen RTL
-routed to GDS, ended SIGNOFF OPEN with 23 checks passed (runs/f1_whole_signoff.rst, figures
-in runs/signoff.csv). The rtl, drc, slack, clocks and electrical checks are
-open, each with its cause in signoff/pending, and three own targets are
-missed.
+**The block is not signed off.** The latest whole run, F3, is the frozen RTL
+with the flow of commit d21087a, built from a clean build folder through the
+ECO to GDS and signed off with `make signoff SIGNOFF_ARGS=--record THREADS=8`
+(runs/f3_clock_tree_rebuild.rst). Its tree now meets the clock-pin slew, the
+rtl proof passes, and hold passes at every corner, but the ECO's wire buffers
+left setup at -73.0 ps and 104 slew misses. signoff/pending lists every open
+item with its figure. The RTL change of commit 81549ae came after F3, so the
+next whole run rebuilds from synthesis.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of run F1 (`make signoff
-FINISH_FROM=route SIGNOFF_ARGS=--record` at commit 4b9fcdd, RTL of commit
-ca4e0a8) unless another run is named. The runs are recorded in runs/runs.rst.
+Figures come from run F3 (flow of commit d21087a, RTL of commit ca4e0a8) unless
+another run is named. Its sign-off run was still on the drc, macros, routing,
+gatesim and mutants checks when this table was written, so those rows give
+the figures of run F1 (`make signoff FINISH_FROM=route SIGNOFF_ARGS=--record`
+at commit 4b9fcdd). The runs are recorded in runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F1 sign-off, bench |
-| testbench, 12 runs | all pass | 17 of 17 items | F1 sign-off, bench |
+| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F3 sign-off, bench |
+| testbench, 12 runs | all pass | 17 of 17 items | F3 sign-off, bench |
 | testbench on the synthesized and final netlists | all pass | pass | F1 sign-off, gatesim |
-| line and branch coverage | 90% | pass (3 of 3 items) | F1 sign-off, coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control | F1 sign-off, mutants |
-| logic cells | about 50,000 (ceiling 100,000) | 66,256 | S4 |
-| final netlist against the RTL | proved | 2,131 registers unproved (one-hot state renamed by synthesis) | F1 sign-off, rtl |
-| core clock 943 ps, setup at SS | WNS >= 0 | -12.9 ps, 6 of 30,274 endpoints | F1 sign-off, slack |
-| hold at FF | >= 0 | -1.9 ps, 1 endpoint | F1 sign-off, slack |
-| slew and capacitance | Liberty and SDC limits | 608 slew misses at SS (scan enable of the gate copies) | F1 sign-off, electrical |
-| clock-pin slew at TT | at most 60 ps | 65.7 ps, 206 pins over | F1 sign-off, clocks |
-| core insertion delay | at most 350 ps | 352.8 ps at SS, 277.0 at TT | F1, scripts/check_clock.tcl |
-| core skew | at most 80 ps | 61.3 ps at SS, 54.6 at TT | F1, scripts/check_clock.tcl |
-| 3:2 outline, starting utilization | 53% | 275.4 x 183.6 um, 53.14% | P5 (CI floorplan check) |
-| SLVT share | at most 35% | 0.65% | F1, scripts/check_clock.tcl |
-| static IR drop per rail | at most 3% | 2.23% (14.1 mV) | F1 sign-off, ir |
-| DRC | clean | 87 M6.W.3 and 8 M7.W.3 markers (clock trunk width) | F1 sign-off, drc |
-| equivalence, LVS, grid, placement, routing, crossings | pass | pass | F1 sign-off |
-| power on the workload | figure only | 103.9 mW, 89.8 of it the stated macro power | F1 sign-off, power |
-| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 35.7% at best, three attempts | F1, runs/f1_whole_signoff.rst |
-| stage margins | at most 20 ps optimistic | 496.3 ps at synthesis, 45.9 at global route | F1, scripts/stage_margins.tcl |
-| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F1 sign-off run |
-| four-state after reset | no unknown control output | none unknown | F1 sign-off run |
+| line and branch coverage | 90% | pass (3 of 3 items) | F3 sign-off, coverage |
+| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% (RTL of 81549ae) | function checks of 81549ae |
+| logic cells | about 50,000 (ceiling 100,000) | 68,002 | F3 synthesis |
+| final netlist against the RTL | proved | proved, no point left | F3 sign-off, rtl |
+| core clock 943 ps, setup at SS | WNS >= 0 | -73.0 ps, 9 of 31,041 endpoints (-7.2 ps on one before the ECO) | F3 sign-off, slack |
+| hold at FF and TT | >= 0 | pass | F3 sign-off, slack |
+| slew and capacitance | Liberty and SDC limits | 104 slew and 2 capacitance misses at SS | F3 sign-off, electrical |
+| clock-pin slew at TT | at most 60 ps | pass | F3 sign-off, clocks |
+| core insertion delay | at most 350 ps | 339.9 ps at SS, 269.4 at TT, 229.2 at FF | F3, scripts/check_clock.tcl |
+| core skew | at most 80 ps | 61.6 ps at SS, 56.6 at TT, 54.3 at FF | F3, scripts/check_clock.tcl |
+| 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.63% | F3, scripts/check_floorplan.tcl |
+| SLVT share | at most 35% | 0.35% (307 of 88,971 instances) after the ECO | F3 |
+| static IR drop per rail | at most 3% | pass | F3 sign-off, ir |
+| DRC | clean | 87 M6.W.3 and 8 M7.W.3 markers (trunk width, since changed) | F1 sign-off, drc |
+| equivalence, LVS, grid, placement, crossings, power, corners, parasitics, SDC | pass | pass | F3 sign-off |
+| structure | pass | five det_data names listed as constant outputs are no longer constant (list corrected after F3) | F3 sign-off, structure |
+| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 23.3% (32.3% by latest load); best 35.7%, three attempts | F3 and F1, scripts/correlate_wires.tcl |
+| stage margins | at most 20 ps optimistic | 311.9 ps at synthesis, 127.1 at global route | F3, scripts/stage_margins.tcl |
+| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F3 |
+| four-state after reset | no unknown control output | none unknown | F3 |
 
 The wire-delay target is missed after three attempts, and stays open with its
 best figure: coupling to neighbouring wires, which a global route cannot see,
@@ -131,8 +136,9 @@ now shows.
 
 ## Known issues
 
-See signoff/pending for every open item with its figure. The ECO stage
-(flow/eco.tcl) routes past DRT-1231 and repairs setup, hold and slews, but its
-clock pass raised the core skew to 95.4 ps at SS on F1 and gained no insertion
-delay. The clock fixes are planned in the tree builder instead
-(runs/f1_whole_signoff.rst, ECO on the routed database).
+See signoff/pending for every open item with its figure. The ECO of run F3
+routed past DRT-1231 on its third attempt, but its repair_design put delay
+cells on long nets whose wires did not yet exist, which cost 66 ps of setup
+(runs/f3_clock_tree_rebuild.rst). Mutant 99 survives with neither a test nor
+a proof, since it only delays records by three or four cycles, which the
+specification does not bound.
