@@ -153,13 +153,16 @@ Sign-off of F3
 --------------
 
 ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on F3. When this record was
-written the command had finished these checks, and was still running drc,
-macros, routing, gatesim and mutants:
+written the command had finished every check but mutants:
 
 - Passed: lock, size, design, placement, grid, equiv, crossings, coverage,
   bench (17 of 17), lvs, parasitics, corners, power, exceptions, constrained,
-  sdc and ir. clocks and rtl passed every item of their own and failed only
-  because the pending list still held their F1 rows, which are now removed.
+  sdc, ir, macros and gatesim (24 of 24). clocks, rtl and drc passed every
+  item of their own and failed only because the pending list still held their
+  F1 rows, which are now removed. drc ran on 107 of the die's 532 windows.
+- routing: 26 M6 spacing markers between ``net23242``, which the ECO routed
+  again, and the trunk net ``tree_clk_core_l0_64_clock``. The check holds a
+  net with a non-default rule to the LEF's spacing table.
 - structure failed on five det_data bits that the configuration listed as
   constant outputs. Synthesis now keeps them as flops, and the list has been
   corrected.

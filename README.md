@@ -24,16 +24,15 @@ next whole run rebuilds from synthesis.
 ## Targets and results
 
 Figures come from run F3 (flow of commit d21087a, RTL of commit ca4e0a8) unless
-another run is named. Its sign-off run was still on the drc, macros, routing,
-gatesim and mutants checks when this table was written, so those rows give
-the figures of run F1 (`make signoff FINISH_FROM=route SIGNOFF_ARGS=--record`
+another run is named. Its sign-off run was still on the mutants check when this
+table was written, so the older rows give the figures of run F1 (`make signoff FINISH_FROM=route SIGNOFF_ARGS=--record`
 at commit 4b9fcdd). The runs are recorded in runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F3 sign-off, bench |
 | testbench, 12 runs | all pass | 17 of 17 items | F3 sign-off, bench |
-| testbench on the synthesized and final netlists | all pass | pass | F1 sign-off, gatesim |
+| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F3 sign-off, gatesim |
 | line and branch coverage | 90% | pass (3 of 3 items) | F3 sign-off, coverage |
 | mutants caught | 85% of all, 70% in control | 93.3% and 90.0% (RTL of 81549ae) | function checks of 81549ae |
 | logic cells | about 50,000 (ceiling 100,000) | 68,002 | F3 synthesis |
@@ -47,8 +46,9 @@ at commit 4b9fcdd). The runs are recorded in runs/runs.rst.
 | 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.63% | F3, scripts/check_floorplan.tcl |
 | SLVT share | at most 35% | 0.35% (307 of 88,971 instances) after the ECO | F3 |
 | static IR drop per rail | at most 3% | pass | F3 sign-off, ir |
-| DRC | clean | 87 M6.W.3 and 8 M7.W.3 markers (trunk width, since changed) | F1 sign-off, drc |
-| equivalence, LVS, grid, placement, crossings, power, corners, parasitics, SDC | pass | pass | F3 sign-off |
+| DRC | clean | clean on the 107 windows drawn (F1: 95 trunk-width markers) | F3 sign-off, drc |
+| routing | no marker | 26 M6 spacing markers beside the trunk, on a net that the ECO routed again | F3 sign-off, routing |
+| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC | pass | pass | F3 sign-off |
 | structure | pass | five det_data names listed as constant outputs are no longer constant (list corrected after F3) | F3 sign-off, structure |
 | global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 23.3% (32.3% by latest load); best 35.7%, three attempts | F3 and F1, scripts/correlate_wires.tcl |
 | stage margins | at most 20 ps optimistic | 311.9 ps at synthesis, 127.1 at global route | F3, scripts/stage_margins.tcl |
