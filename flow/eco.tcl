@@ -5,7 +5,7 @@ source flow/tech/clock_cells.tcl
 # The ECO repairs what extracted timing still misses on the routed database:
 # sizes, buffers and hold buffers, never the clock tree. It legalizes only new
 # and resized cells, destroys the wires of the nets on them and routes those
-# nets again.
+# nets again, in at most two rounds (see ROUNDS).
 
 # REPAIR MARGINS
 # Slack in ps kept beyond zero. On run F1 the sign-off run read setup as this
@@ -93,6 +93,30 @@ proc legalize_and_release {kept extra} {
       }
     }
   }
+  # Trunk nets that pass within a micron of a touched net's pins are routed
+  # again with it. On run F3 the ECO's route drew 26 M6 wires at 0.032 um from
+  # the 0.16 um trunk, where the LEF's spacing table asks 0.072 um, while the
+  # first detailed route, which drew trunk and neighbours together, left none.
+  set boxes {}
+  foreach net [dict keys $touched] {
+    set box [$net getTermBBox]
+    lappend boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
+      [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+  }
+  set trunks 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched $net] || [$net getWire] eq "NULL"} continue
+    set box [$net getTermBBox]
+    foreach near $boxes {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        dict set touched $net 1
+        incr trunks
+        break
+      }
+    }
+  }
+  puts "trunk nets routed again beside touched nets: $trunks"
   foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -208,75 +232,120 @@ if {[info exists ::env(ECO_ROUTE)]} {
   exit 0
 }
 
-# ROUTED TIMING
-read_stage route
-set block [ord::get_db_block]
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock [join $clock_trunk_layers -]
-set spef [file join $flow_dir eco_routed.spef]
-extract [file join $flow_dir route.odb] $spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $spef
-}
-clock_insertion "routed"
-set before [violations]
+# ROUNDS
+# A round repairs one database in a session of its own: it extracts it, times
+# it, repairs, legalizes and routes the changes. Its new nets have no
+# parasitics while it repairs, so the next round extracts its result and
+# repairs what that still misses. On run F3 a single round left setup at
+# -73.0 ps on the wire buffers that it had added.
+set eco_rounds 2
 
-set misses 0
-foreach {corner delay count worst} $before {
-  incr misses $count
-}
-if {!$misses} {
-  puts "nothing to repair, the routed database passes unchanged"
-  file copy -force [file join $flow_dir route.odb] [file join $flow_dir eco.odb]
-  exit 0
+proc read_design {path} {
+  read_db $path
+  read_libraries
+  apply_tech_settings
+  set_layers
+  read_constraints
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock [join $::clock_trunk_layers -]
 }
 
-# REPAIR
-# The tree's cells and nets are held, so that repair never changes the tree.
-# Scan enable nets are released for repair_design, as at placement.
-set held 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set_dont_touch [get_nets [$net getName]]
-  set driver [net_driver $net]
-  if {$driver ne "" && [is_tree_cell [$driver getInst]]} {
-    set_dont_touch [get_cells [[$driver getInst] getName]]
+proc time_extracted {database spef tag} {
+  extract $database $spef
+  foreach corner $::timing_corners {
+    read_spef -corner $corner $spef
   }
-  incr held
+  clock_insertion $tag
+  return [violations]
 }
-puts "clock nets held: $held"
 
-set kept [snapshot]
-global_route -start_incremental
-# The delay cells are kept for hold alone: on run F3 repair_design put 13 of
-# them on long nets, whose wires exist only after the route, so neither it nor
-# repair_timing saw their load, and setup fell to -73.0 ps once extracted.
-set delay_cells [get_lib_cells */HB*]
-set_dont_use $delay_cells
-set scan_controls [get_ports {scan_en scan_mode}]
-unset_case_analysis $scan_controls
-repair_design
-set_case_analysis 0 $scan_controls
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-set count [legalize_and_release $kept {}]
-puts "nets rerouted: $count"
-if {!$count} {
-  puts "repair changed nothing, the routed database passes unchanged"
-  file copy -force [file join $flow_dir route.odb] [file join $flow_dir eco.odb]
+proc write_status {status} {
+  set channel [open $::env(ECO_STATUS) w]
+  puts $channel $status
+  close $channel
+}
+
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
+  read_design $::env(ECO_FROM)
+  set block [ord::get_db_block]
+  set before [time_extracted $::env(ECO_FROM) [file join $flow_dir eco_${round}_input.spef] "round $round, routed"]
+
+  set misses 0
+  foreach {corner delay count worst} $before {
+    incr misses $count
+  }
+  if {!$misses} {
+    puts "round $round: nothing to repair"
+    write_status clean
+    exit 0
+  }
+
+  # REPAIR
+  # The tree's cells and nets are held, so that repair never changes the tree.
+  # Scan enable nets are released for repair_design, as at placement.
+  set held 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set_dont_touch [get_nets [$net getName]]
+    set driver [net_driver $net]
+    if {$driver ne "" && [is_tree_cell [$driver getInst]]} {
+      set_dont_touch [get_cells [[$driver getInst] getName]]
+    }
+    incr held
+  }
+  puts "clock nets held: $held"
+
+  set kept [snapshot]
+  global_route -start_incremental
+  # The delay cells are kept for hold alone: on run F3 repair_design put 13 of
+  # them on long nets, whose wires exist only after the route, so neither it nor
+  # repair_timing saw their load, and setup fell to -73.0 ps once extracted.
+  set delay_cells [get_lib_cells */HB*]
+  set_dont_use $delay_cells
+  set scan_controls [get_ports {scan_en scan_mode}]
+  unset_case_analysis $scan_controls
+  repair_design
+  set_case_analysis 0 $scan_controls
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  set count [legalize_and_release $kept {}]
+  puts "round $round: nets rerouted: $count"
+  if {!$count} {
+    puts "round $round: repair changed nothing"
+    write_status unchanged
+    exit 0
+  }
+  global_route -end_incremental -congestion_report_file [file join $report_dir eco_${round}_congestion.rpt]
+  check_placement -verbose
+  check_clock_cells
+  check_slvt_share
+  route_changes eco_$round
+  write_status routed
   exit 0
 }
-global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
-check_placement -verbose
-check_clock_cells
-check_slvt_share
-route_changes eco
+
+# DRIVER
+set from [file join $flow_dir route.odb]
+set status [file join $flow_dir eco_status.txt]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  file delete -force $status
+  if {[catch {exec env ECO_ROUND=$round ECO_FROM=$from ECO_STATUS=$status \
+      openroad -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
+    fail "ECO round $round failed, see the log above"
+  }
+  if {![file exists $status]} {
+    fail "ECO round $round wrote no status"
+  }
+  set channel [open $status]
+  set result [string trim [read $channel]]
+  close $channel
+  puts "ECO round $round: $result"
+  if {$result ne "routed"} break
+  set from [file join $flow_dir eco_$round.odb]
+}
+file copy -force $from [file join $flow_dir eco.odb]
 
 # RESULT
-set spef [file join $flow_dir eco.spef]
-extract [file join $flow_dir eco.odb] $spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $spef
-}
-clock_insertion "after the repair pass"
-violations
+read_design [file join $flow_dir eco.odb]
+time_extracted [file join $flow_dir eco.odb] [file join $flow_dir eco.spef] "after the ECO"

@@ -45,8 +45,20 @@ if {$step eq "global"} {
   # Legalization may move a cell up to 100 um across and 60 um up or down,
   # because a wire buffer dropped among the east macros lay farther than the
   # default 27 um from any row (DPL-0036).
+  # The functional constraints hold scan_en and scan_mode constant, and
+  # repair_design leaves constant nets alone, so they are released for it, as
+  # at placement and in the tree stage. On run F3 the global routes of the
+  # scan enable nets to the clock-gate copies were longer than the placement
+  # estimate that the tree stage repaired, and 171 SE pins were over the
+  # 0.32 ns slew limit at global route (408 once routed and extracted).
   set margin [dict get $stage_margins global_route]
-  repair_design
+  set scan_controls [get_ports {scan_en scan_mode}]
+  # The slew and capacitance margins of 20% stand for the extraction's higher
+  # wire resistance: on run F3 the SE pins that were at 0.55 ns at global
+  # route read 0.77 ns once routed and extracted.
+  unset_case_analysis $scan_controls
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 $scan_controls
   global_route -start_incremental
   detailed_placement -max_displacement {100 60}
   global_route -end_incremental -congestion_report_file [file join $report_dir groute_congestion_design.rpt]
