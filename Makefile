@@ -114,20 +114,28 @@ formal:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-# The function checks run in the background beside the flow to placement and
-# its checks, since the mutants alone take most of the time. The target fails
-# at the end if any part failed, and prints how long each took.
+# The function checks, the four-state check and the proofs run in the
+# background beside the flow to placement, since the mutants alone take most
+# of the time; the three checks on the placed database then run side by side.
+# The target fails at the end if any part failed, and prints how long each took.
+CI_BACKGROUND := ci-signoff four-state formal
 ci:
 	@mkdir -p $(LOGS); \
-	failed=""; start=$$(date +%s); \
-	$(MAKE) --no-print-directory ci-signoff > $(LOGS)/ci_signoff.log 2>&1 & run=$$!; \
-	for target in four-state formal ci-flow $(TEST_TARGETS); do \
+	failed=""; start=$$(date +%s); pids=""; \
+	for target in $(CI_BACKGROUND); do \
+	  { begin=$$(date +%s); $(MAKE) --no-print-directory $$target > $(LOGS)/ci_$$target.log 2>&1; rc=$$?; \
+	    echo "ci: $$target took $$(( $$(date +%s) - begin )) s" >> $(LOGS)/ci_$$target.log; exit $$rc; } & \
+	  pids="$$pids $$!:$$target"; \
+	done; \
+	for target in place ci-flow $(TEST_TARGETS); do \
 	  begin=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
 	  echo "ci: $$target took $$(( $$(date +%s) - begin )) s"; \
 	done; \
-	wait $$run || failed="$$failed ci-signoff"; \
-	cat $(LOGS)/ci_signoff.log; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
+	  cat $(LOGS)/ci_$${entry#*:}.log; \
+	done; \
 	echo "ci: function checks and flow took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed" >&2; exit 1; fi
 
