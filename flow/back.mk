@@ -1,9 +1,9 @@
 # Clock tree to GDS. Included by the Makefile after its stage macro and the place target.
 
-.PHONY: cts groute route eco finish gds check-clock
+.PHONY: cts groute route eco swap finish gds check-clock
 
 BACK_INPUTS := $(FLOW_INPUTS) flow/clock_tree.tcl
-FINISH_FROM ?= eco
+FINISH_FROM ?= swap
 KIT_GDS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # CLOCK TREE
@@ -23,9 +23,15 @@ route: groute
 eco: route
 	$(call stage,eco,flow/eco.tcl $(BACK_INPUTS) $(FLOW_BUILD)/route.key,$(FLOW_SDC),$(FLOW_BUILD)/eco.odb,$(OPENROAD) flow/eco.tcl)
 
+# DRIVE SWAP
+# Drivers of the load pins that are still over their slew limit take the SLVT
+# flavour of the same cell, with no new routing.
+swap: eco
+	$(call stage,swap,flow/swap.tcl $(BACK_INPUTS) $(FLOW_BUILD)/eco.key,$(FLOW_SDC),$(FLOW_BUILD)/swap.odb,$(OPENROAD) flow/swap.tcl)
+
 # FINISH
-# Fill, the final database, DEF, netlist, SPEF and picture, from eco.odb
-# unless FINISH_FROM names route.
+# Fill, the final database, DEF, netlist, SPEF and picture, from swap.odb
+# unless FINISH_FROM names route or eco.
 finish: $(FINISH_FROM)
 	$(call stage,finish,flow/finish.tcl $(BACK_INPUTS) $(FLOW_BUILD)/$(FINISH_FROM).key,$(FINISH_FROM),$(FLOW_BUILD)/final.odb,FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl)
 

@@ -93,7 +93,7 @@ repository; `make tech` writes run-time copies into build/.
 Stages key on the content of their inputs, save a database in build/flow, and
 restart from the stage that changed. THREADS pins the thread count (default 8).
 FINISH_FROM=route fills and streams the routed database and leaves the ECO
-stage out.
+stage out; FINISH_FROM=eco leaves out the drive swap that follows the ECO.
 
 ## Own checks
 
