@@ -180,6 +180,24 @@ Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
      - 0
      - 0 router markers
      - insertion 339.6 ps, skew 61.3 ps at SS; 68,002 logic cells
+   * - F4
+     - 81549ae (flow 3f7a5a1)
+     - ECO, GDS, sign-off
+     - +2.2 (extracted, after the ECO)
+     - 0
+     - +9.4 (extracted, after the ECO)
+     - 0
+     - 0 router markers
+     - insertion 321.2 ps, skew 52.1 ps at SS after the ECO; 68,033 logic cells; one slew miss
+   * - F5
+     - 81549ae (flow add46dc)
+     - drive swap, GDS, sign-off (F4's stages to the ECO)
+     - +2.2
+     - 0
+     - +9.4
+     - 0
+     - 
+     - one flop swapped to SLVT; no slew miss in the stage's reading
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -239,3 +257,10 @@ synthesis (runs/f3_clock_tree_rebuild.rst). F2 took the new tree to global
 route as a trial. F3 is the whole flow of commit d21087a from a clean build
 folder: its routed tree reads 339.6 ps insertion at SS, against 352.8 ps on
 F1.
+
+F4 is the whole flow of commit 3f7a5a1 from a clean build folder, with the
+RTL fix of commit 81549ae. Global route now repairs the scan enable nets, and
+the ECO runs two rounds (runs/f4_scan_enables_and_eco_rounds.rst). Its
+sign-off failed only on one load pin at 323.8 ps against the 320 ps slew
+limit. F5 adds the drive swap stage after the ECO and ran it, finish, GDS and
+the sign-off on F4's stage outputs.

@@ -12,48 +12,47 @@ clock.
 
 ![routed layout](runs/final.png)
 
-**The block is not signed off.** The latest whole run, F3, is the frozen RTL
-with the flow of commit d21087a, built from a clean build folder through the
-ECO to GDS and signed off with `make signoff SIGNOFF_ARGS=--record THREADS=8`
-(runs/f3_clock_tree_rebuild.rst). Its tree now meets the clock-pin slew, the
-rtl proof passes, and hold passes at every corner, but the ECO's wire buffers
-left setup at -73.0 ps and 104 slew misses. signoff/pending lists every open
-item with its figure. The RTL change of commit 81549ae came after F3, so the
-next whole run rebuilds from synthesis.
+**The block is not signed off yet.** F5's sign-off run was still going when these figures were written; F4's failed only the electrical check. The latest whole run, F4, is the RTL of
+commit 81549ae with the flow of commit 3f7a5a1, built from a clean build folder
+through the ECO to GDS with `make signoff SIGNOFF_ARGS=--record THREADS=10`.
+Its sign-off failed only the electrical check, on one load pin 3.8 ps over the
+slew limit. F5 is commit add46dc, which adds the drive swap stage after the
+ECO; it ran that stage, finish, GDS, the own checks and the sign-off on F4's
+stage outputs, whose keys matched (runs/f4_scan_enables_and_eco_rounds.rst).
+Two own targets stay missed, the global-route wire-delay correlation and the
+stage margins, and signoff/pending lists them with their figures.
 
 ## Targets and results
 
-Figures come from run F3 (flow of commit d21087a, RTL of commit ca4e0a8) unless
-another run is named. Its sign-off run was still on the mutants check when this
-table was written, so the older rows give the figures of run F1 (`make signoff FINISH_FROM=route SIGNOFF_ARGS=--record`
-at commit 4b9fcdd). The runs are recorded in runs/runs.rst.
+Figures come from run F5 (commit add46dc) and its sign-off unless another run
+is named; F4 and F5 share every stage up to the ECO. The runs are recorded in
+runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F3 sign-off, bench |
-| testbench, 12 runs | all pass | 17 of 17 items | F3 sign-off, bench |
-| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F3 sign-off, gatesim |
-| line and branch coverage | 90% | pass (3 of 3 items) | F3 sign-off, coverage |
+| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F4 sign-off, bench |
+| testbench, 12 runs | all pass | 17 of 17 items | F4 sign-off, bench |
+| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F4 sign-off, gatesim |
+| line and branch coverage | 90% | pass (3 of 3 items) | F5 sign-off, coverage |
 | mutants caught | 85% of all, 70% in control | 93.3% and 90.0% (RTL of 81549ae) | function checks of 81549ae |
-| logic cells | about 50,000 (ceiling 100,000) | 68,002 | F3 synthesis |
-| final netlist against the RTL | proved | proved, no point left | F3 sign-off, rtl |
-| core clock 943 ps, setup at SS | WNS >= 0 | -73.0 ps, 9 of 31,041 endpoints (-7.2 ps on one before the ECO) | F3 sign-off, slack |
-| hold at FF and TT | >= 0 | pass | F3 sign-off, slack |
-| slew and capacitance | Liberty and SDC limits | 104 slew and 2 capacitance misses at SS | F3 sign-off, electrical |
-| clock-pin slew at TT | at most 60 ps | pass | F3 sign-off, clocks |
-| core insertion delay | at most 350 ps | 339.9 ps at SS, 269.4 at TT, 229.2 at FF | F3, scripts/check_clock.tcl |
-| core skew | at most 80 ps | 61.6 ps at SS, 56.6 at TT, 54.3 at FF | F3, scripts/check_clock.tcl |
-| 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.63% | F3, scripts/check_floorplan.tcl |
-| SLVT share | at most 35% | 0.35% (307 of 88,971 instances) after the ECO | F3 |
-| static IR drop per rail | at most 3% | pass | F3 sign-off, ir |
-| DRC | clean | clean on the 107 windows drawn (F1: 95 trunk-width markers) | F3 sign-off, drc |
-| routing | no marker | 26 M6 spacing markers beside the trunk, on a net that the ECO routed again | F3 sign-off, routing |
-| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC | pass | pass | F3 sign-off |
-| structure | pass | five det_data names listed as constant outputs are no longer constant (list corrected after F3) | F3 sign-off, structure |
-| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 23.3% (32.3% by latest load); best 35.7%, three attempts | F3 and F1, scripts/correlate_wires.tcl |
-| stage margins | at most 20 ps optimistic | 311.9 ps at synthesis, 127.1 at global route | F3, scripts/stage_margins.tcl |
-| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F3 |
-| four-state after reset | no unknown control output | none unknown | F3 |
+| logic cells | about 50,000 (ceiling 100,000) | 68,033 | F4 synthesis |
+| final netlist against the RTL | proved | proved, no point left | F5 sign-off, rtl |
+| core clock 943 ps, setup at SS | WNS >= 0 | +2.2 ps (42 of 42 slack items pass) | F5 sign-off, slack; drive swap stage |
+| hold at FF and TT | >= 0 | pass (+9.4 ps at FF in the flow's reading) | F5 sign-off, slack |
+| slew and capacitance | Liberty and SDC limits | pass, 13 of 13 items (F4: one pin at 0.3238 ns against 0.32) | F5 sign-off, electrical |
+| clock-pin slew at TT | at most 60 ps | pass (22 of 22 items) | F4 sign-off, clocks |
+| core insertion delay | at most 350 ps | 321.2 ps at SS, 253.3 at TT, 214.7 at FF | F4, scripts/check_clock.tcl |
+| core skew | at most 80 ps | 52.1 ps at SS, 48.2 at TT, 46.0 at FF | F4, scripts/check_clock.tcl |
+| 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.64% | F4 floorplan |
+| SLVT share | at most 35% | 0.37% (324 of 88,684 instances) | F5, scripts/check_clock.tcl |
+| static IR drop per rail | at most 3% | pass | F4 sign-off, ir |
+| DRC | clean | clean on the 107 windows drawn | F3 sign-off, drc (F4 and F5 not yet read) |
+| routing | no marker | F3: 26 M6 spacing markers beside the trunk; F4 and F5 not yet read | F3 sign-off, routing |
+| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F4 and F5 sign-off |
+| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 23.0% (32.3% by latest load); best 35.7%, three attempts | F4 and F1, scripts/correlate_wires.tcl |
+| stage margins | at most 20 ps optimistic | 441.4 ps at synthesis, 318.2 at placement, 80.7 at the clock tree, 43.0 at global route | F4, scripts/stage_margins.tcl |
+| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F5 |
+| four-state after reset | no unknown control output | none unknown | F4 |
 
 The wire-delay target is missed after three attempts, and stays open with its
 best figure: coupling to neighbouring wires, which a global route cannot see,
@@ -89,6 +88,10 @@ repository; `make tech` writes run-time copies into build/.
     make place              # technology setup, synthesis, floorplan, power grid, placement
     make signoff            # the whole flow and the sign-off run (hours)
     make views              # hand-off views from the final database, each read back by its tool
+
+A dry run of .ci/run at commit 2dd79e7, on a fresh clone with an empty HOME
+beside two flow runs, took 1,864 s: placement 1,248 s of a 1,691 s flow to
+placement, and the function checks 716 s beside it.
 
 Stages key on the content of their inputs, save a database in build/flow, and
 restart from the stage that changed. THREADS pins the thread count (default 8).
@@ -136,9 +139,15 @@ now shows.
 
 ## Known issues
 
-See signoff/pending for every open item with its figure. The ECO of run F3
-routed past DRT-1231 on its third attempt, but its repair_design put delay
-cells on long nets whose wires did not yet exist, which cost 66 ps of setup
-(runs/f3_clock_tree_rebuild.rst). Mutant 99 survives with neither a test nor
-a proof, since it only delays records by three or four cycles, which the
-specification does not bound.
+See signoff/pending for every open item with its figure. Every detailed
+route of the ECO stops once or twice with DRT-1231 on the scan enable pin of a
+flop whose scan enable net it buffered again, and routes on the third attempt,
+which makes the stage take about 106 minutes at 10 threads. Routing the trunk
+nets again beside the ECO's nets added 8.9 ps to the insertion delay of F4 in
+its first round. repair_design judges a net by its driver's slew, so a long
+net from a weak driver can stay over the limit at a far load; the drive swap
+stage mends such pins without routing. The stage margins are far from their
+target at synthesis and placement, where clock-gate enables are timed with
+ideal clocks (runs/f1_margin_causes.rst). Mutant 99 survives with neither a
+test nor a proof, since it only delays records by three or four cycles, which
+the specification does not bound.
