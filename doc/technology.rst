@@ -5,9 +5,13 @@ Foehn-ROI is built on the ASAP7 kit as the OpenROAD flow scripts install it
 (``$FLOW_HOME/platforms/asap7``), with the 7.5-track cell library in three
 threshold flavours and the kit's fakeram macros. These notes give the choices
 that we made on top of the kit, with the figures of the run that backs each
-one, so that a later block can start from them. Every figure here comes from
-run F1, the frozen RTL routed to GDS (Runs, and F1: whole sign-off), unless
-another run is named.
+one, so that a later block can start from them. Every figure here names its
+run. Most come from run F5, the routed layout with both ECO rounds and the
+drive swap, or from run F4, whose layout is the same except for the threshold
+flavour of one flop (Runs, and F4 and F5: scan enables repaired at global route,
+two ECO rounds, drive swap). A few studies have only been made on run F1, the
+frozen RTL routed to GDS without the ECO (Runs, and F1: whole sign-off), and
+their figures are marked as F1's.
 
 Kit files and corners
 ---------------------
@@ -88,10 +92,12 @@ Layers
    * - M8 and M9
      - supply mesh only, whose M9 straps are the block's supply pins
 
-The clock trunk nets carry a rule of double width and double spacing on M6
-and M7. The deck forbids a width that is an even multiple of the minimum on
-those layers (M6.W.3 and M7.W.3), and F1 had 87 and 8 markers from the trunk.
-A later block should give the trunk another width.
+The clock trunk nets carry a rule of 0.16 um width and 0.072 um spacing on M6
+and M7 (``flow/cts.tcl``). The deck forbids a width that is an even multiple
+of the minimum on those layers (M6.W.3 and M7.W.3), and 0.16 um is the
+narrowest wide width that the layers' width table allows. Run F1 still drew
+the trunk at double width and had 87 and 8 markers from it, while run F4's
+sign-off passes its drc check on 107 of the die's 532 windows.
 
 pdngen's default via arrays break the deck's spacing between M6 and M7 and
 between M8 and M9. We connect M6 to M7 with a cut pitch of 0.078 um and M8 to
@@ -108,8 +114,9 @@ Taps, fillers, decaps and macros are not counted, since none of them has a
 flavour choice. Every stage that repairs timing checks the share
 (``check_slvt_share``) and stops above the limit.
 
-Run F1 used SLVT for 0.65% of its instances (562 of 86,679), read by the clock
-check on the final layout.
+Run F5 uses SLVT for 0.37% of its instances (324 of 88,684), read by the clock
+check on the final layout. One of them is the flop that the drive swap moved
+from LVT to SLVT.
 
 Clock tree cells
 ----------------
@@ -236,56 +243,79 @@ M7, where the kit's clock figure (51 ohm/um) is a lower-layer average.
 Correlation with extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We compared the Elmore delay from driver to each load after global routing
-with the OpenRCX extraction of the routed layout, on the 4,264 nets over
-50 um of run F1. The target is 90% of those nets with every load within 10%.
+We compare the Elmore delay from driver to each load after global routing
+with the OpenRCX extraction of the routed layout, on the nets over 50 um. The
+target is 90% of those nets with every load within 10%. Run F5 has 4,232 such
+nets, of which 4,166 are matched by name at global routing, and run F1 had
+4,264, all matched.
 
-.. list-table::
+.. list-table:: Nets with every load within 10%
    :header-rows: 1
 
    * - estimate
-     - nets within 10%
+     - run F1
+     - run F5
    * - the table above
      - 22.9%
+     - 23.0%
    * - per-layer R and C fitted to the routed totals
      - 19.6%
+     - 18.5%
    * - coupling taken from each route's global-route congestion
      - 35.7%
+     - not run
    * - a factor fitted to each net alone (bound)
      - 70.1%
+     - not run
 
-The fitted totals agree with extraction within a few percent on every layer,
-so the spread lies inside the nets. Coupling is 59% of the extracted
-capacitance and depends on the neighbouring wires, which a global route does
-not see, and nets with ten loads or more are routed as trees that differ from
-the Steiner tree. No per-layer table can meet the target, and it stays open
-with 35.7% as its best figure. The table above is kept, and the fitted one is
-recorded in ``runs/tables/layer_rc_f1.tcl``.
+The target is still missed. Run F5 puts 23.0% of the nets within 10% with the
+table above, and the best figure so far is the 35.7% of the coupling estimate
+on run F1. The fitted totals agree with extraction within a few percent on
+every layer, so the spread lies inside the nets. On run F1 coupling was 59% of
+the extracted capacitance, and it depends on the neighbouring wires, which a
+global route does not see. Nets with ten loads or more are routed as trees
+that differ from the Steiner tree. No per-layer table can meet the target. The
+table above is kept, and F1's fit is recorded in
+``runs/tables/layer_rc_f1.tcl``.
 
-.. list-table:: Layer fit on F1 (estimate factors that bring total R and C to extraction)
+.. list-table:: Layer fit (estimate factors that bring total R and C to extraction)
    :header-rows: 1
 
    * - layer
-     - R factor
-     - C factor
+     - R factor, run F1
+     - C factor, run F1
+     - R factor, run F5
+     - C factor, run F5
    * - M2
      - 0.615
      - 0.836
+     - 0.597
+     - 0.828
    * - M3
      - 0.987
      - 1.057
+     - 0.985
+     - 1.027
    * - M4
      - 1.068
      - 1.105
+     - 1.049
+     - 1.088
    * - M5
      - 0.978
      - 0.936
+     - 0.960
+     - 0.899
    * - M6
      - 0.962
      - 0.950
+     - 0.957
+     - 0.967
    * - M7
      - 0.987
      - 1.163
+     - 0.992
+     - 1.136
 
 Stage margins
 -------------
@@ -302,35 +332,45 @@ estimates, the tree adds real skew, and global routing adds the routed layers.
    * - stage
      - setup
      - hold
-     - most optimistic on F1
-     - fitted setup on F1
+     - most optimistic, run F1
+     - fitted setup, run F1
+     - most optimistic, run F4
+     - fitted setup, run F4
    * - synthesis
      - 120
      - 0
      - 496.3
      - 600
+     - 441.4
+     - 545
    * - placement
      - 60
      - 0
      - 413.4
      - 455
+     - 318.2
+     - 360
    * - clock tree
      - 40
      - 20
      - 148.2
      - 170
+     - 80.7
+     - 105
    * - global route
      - 20
      - 10
      - 45.9
      - 50
+     - 43.0
+     - 45
 
-Every stage missed the 20 ps target on F1 (200 worst endpoints at SS). The
-fitted margins are not adopted. Placement is 22.5 ps pessimistic on average,
-and its largest misses are the enables of clock-gate copies, which do not
-exist before the tree, while the clock-tree row's worst endpoint is a
-memory's write data. Margins sized for these few paths would make every stage
-repair hundreds of picoseconds that routing never asks for. A later block
-should give the clock-gate enables the tree's latency at placement, and the
-memory inputs a margin of their own. The fitted table is recorded in
-``runs/tables/margins_f1.tcl``.
+Every stage still misses the 20 ps target on run F4 (200 worst endpoints at
+SS). The fitted margins are not adopted. Placement is 32.7 ps pessimistic on
+average, and the largest misses of synthesis and placement are the enables of
+clock-gate copies, which do not exist before the tree, while the clock-tree
+row's worst endpoint is a memory's write data. Margins sized for these few
+paths would make every stage repair hundreds of picoseconds that routing never
+asks for. A later block should give the clock-gate enables the tree's latency
+at placement, and the memory inputs a margin of their own. F1's fitted table
+is recorded in ``runs/tables/margins_f1.tcl``.
