@@ -108,18 +108,26 @@ slews belong at global route, where F4 now repairs them.
 Sign-off
 --------
 
-F4's sign-off run, as far as its log had reached when this record was
-written: lock, size, structure, design, bench (17 of 17), placement, equiv,
-crossings, grid, coverage, rtl, lvs, parasitics, slack (42 of 42), corners,
-power, exceptions, constrained, clocks (22 of 22), sdc, ir, macros and gatesim
-(24 of 24) passed, and electrical failed on one pin::
+F4's sign-off ended with SIGNOFF FAIL, 26 checks passed and two failed::
 
   FAIL  electrical   11 of 13 items passed, 1081 s
           fail slew/func/SS: 1 pins over; worst _112283_/C1 0.3238 ns (at most 0.32)
           fail slew/shift/SS: 1 pins over; worst _112283_/C1 0.3238 ns (at most 0.32)
+  FAIL  routing      5 of 6 items passed, 5453 s
+          fail rules/Metal_Spacing/M6: 4 in .../routing/violations.txt: net23455 and
+          tree_clk_core_l4_112_clock at 186.876 99.888 um, net23475 and
+          tree_clk_core_l4_112_clock at 181.495 97.712 um, ... and 1 more
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
-Its drc, routing and mutants checks had not reported yet. F5's sign-off run
-had passed electrical (13 of 13) and slack (42 of 42) at the same point.
+Slack passed all 42 items (setup +2.2 ps at SS, hold +9.4 ps at FF), clocks all
+22 (clock-pin slew 55.5 ps at TT, core port skew 15.8 ps at SS), drc all 3,
+gatesim 24 of 24, mutants (93.3% and 90.0% in control), ir (2.05% on VDD and
+2.23% on VSS) and power (104.4 mW on the workload at SS, 89.8 mW of it in the
+memories). Its figures are in runs/signoff.csv. Routing the trunk nets again
+beside touched nets cut the spacing markers from 26 to 4. The four that are
+left lie beside ``tree_clk_core_l4_112_clock`` and involve two nets that the
+ECO added. Whether that trunk net was among those routed again in the same
+round has not been checked, and the cause is not mended yet.
 
 The own checks of F4 passed the clock check (321.2, 253.3 and 214.7 ps
 insertion and 52.1, 48.2 and 46.0 ps skew at SS, TT and FF), four-state and

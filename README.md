@@ -12,15 +12,18 @@ clock.
 
 ![routed layout](runs/final.png)
 
-**The block is not signed off yet.** F5's sign-off run was still going when these figures were written; F4's failed only the electrical check. The latest whole run, F4, is the RTL of
+**The block is not signed off.** The latest whole run, F4, is the RTL of
 commit 81549ae with the flow of commit 3f7a5a1, built from a clean build folder
-through the ECO to GDS with `make signoff SIGNOFF_ARGS=--record THREADS=10`.
-Its sign-off failed only the electrical check, on one load pin 3.8 ps over the
-slew limit. F5 is commit add46dc, which adds the drive swap stage after the
-ECO; it ran that stage, finish, GDS, the own checks and the sign-off on F4's
-stage outputs, whose keys matched (runs/f4_scan_enables_and_eco_rounds.rst).
-Two own targets stay missed, the global-route wire-delay correlation and the
-stage margins, and signoff/pending lists them with their figures.
+through the ECO to GDS with `make signoff SIGNOFF_ARGS=--record THREADS=10`
+(runs/f4_scan_enables_and_eco_rounds.rst). Its sign-off passed 26 checks,
+slack and clocks among them, and failed two: electrical, on one load pin
+3.8 ps over the slew limit, and routing, on four M6 spacing markers between
+nets that the ECO added and a 0.16 um clock trunk wire. F5 is commit add46dc,
+which adds the drive swap stage after the ECO. It ran that stage, finish, GDS,
+the own checks and the sign-off on F4's stage outputs, whose keys matched, and
+its sign-off passes electrical. Its routing is F4's. signoff/pending lists the
+routing markers and the two own targets that stay missed, the global-route
+wire-delay correlation and the stage margins.
 
 ## Targets and results
 
@@ -34,7 +37,7 @@ runs/runs.rst.
 | testbench, 12 runs | all pass | 17 of 17 items | F4 sign-off, bench |
 | testbench on the synthesized and final netlists | all pass | 24 of 24 items | F4 sign-off, gatesim |
 | line and branch coverage | 90% | pass (3 of 3 items) | F5 sign-off, coverage |
-| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% (RTL of 81549ae) | function checks of 81549ae |
+| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% | F4 sign-off, mutants |
 | logic cells | about 50,000 (ceiling 100,000) | 68,033 | F4 synthesis |
 | final netlist against the RTL | proved | proved, no point left | F5 sign-off, rtl |
 | core clock 943 ps, setup at SS | WNS >= 0 | +2.2 ps (42 of 42 slack items pass) | F5 sign-off, slack; drive swap stage |
@@ -45,9 +48,9 @@ runs/runs.rst.
 | core skew | at most 80 ps | 52.1 ps at SS, 48.2 at TT, 46.0 at FF | F4, scripts/check_clock.tcl |
 | 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.64% | F4 floorplan |
 | SLVT share | at most 35% | 0.37% (324 of 88,684 instances) | F5, scripts/check_clock.tcl |
-| static IR drop per rail | at most 3% | pass | F4 sign-off, ir |
-| DRC | clean | clean on the 107 windows drawn | F3 sign-off, drc (F4 and F5 not yet read) |
-| routing | no marker | F3: 26 M6 spacing markers beside the trunk; F4 and F5 not yet read | F3 sign-off, routing |
+| static IR drop per rail | at most 3% | 2.05% on VDD, 2.23% on VSS | F4 sign-off, ir |
+| DRC | clean | clean on the 107 windows drawn | F4 sign-off, drc |
+| routing | no marker | 4 M6 spacing markers beside a trunk wire, on nets that the ECO added (F3: 26) | F4 sign-off, routing |
 | equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F4 and F5 sign-off |
 | global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 23.0% (32.3% by latest load); best 35.7%, three attempts | F4 and F1, scripts/correlate_wires.tcl |
 | stage margins | at most 20 ps optimistic | 441.4 ps at synthesis, 318.2 at placement, 80.7 at the clock tree, 43.0 at global route | F4, scripts/stage_margins.tcl |
