@@ -126,8 +126,11 @@ gatesim 24 of 24, mutants (93.3% and 90.0% in control), ir (2.05% on VDD and
 memories). Its figures are in runs/signoff.csv. Routing the trunk nets again
 beside touched nets cut the spacing markers from 26 to 4. The four that are
 left lie beside ``tree_clk_core_l4_112_clock`` and involve two nets that the
-ECO added. Whether that trunk net was among those routed again in the same
-round has not been checked, and the cause is not mended yet.
+ECO's first round added. The databases of the two rounds show that the
+trunk net kept its wires in that round: the rule picks trunk nets by their
+pins, which lay more than 1 um from the new nets' pins, while the new nets'
+wires ran beside the trunk wire. Picking trunk nets by their wires against the
+new nets' global routes is the next fix, not yet made or run.
 
 The own checks of F4 passed the clock check (321.2, 253.3 and 214.7 ps
 insertion and 52.1, 48.2 and 46.0 ps skew at SS, TT and FF), four-state and
