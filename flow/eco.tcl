@@ -126,6 +126,49 @@ proc legalize_and_release {kept extra} {
   return [dict size $touched]
 }
 
+# TRUNK NEIGHBOURS
+# After the incremental global route, a trunk net that shares an M6 or M7
+# guide box with a net that has no wires is routed again too. On run F4 two
+# of the first round's new nets ran beside the trunk wire of
+# tree_clk_core_l4_112_clock, whose pins lay far from theirs, and left 4
+# spacing markers. Returns the number of trunk nets released.
+proc release_trunk_neighbours {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] ne "NULL"} continue
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {$layer ni $::clock_trunk_layers} continue
+      set box [$guide getBox]
+      dict lappend cells $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    set near 0
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {![dict exists $cells $layer]} continue
+      set box [$guide getBox]
+      foreach cell [dict get $cells $layer] {
+        lassign $cell x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {$near} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  return $released
+}
+
 # DETAILED ROUTE
 # An ECO's detailed route can stop with DRT-1231 on a pin that no access
 # point of its routing window reaches, also on nets that were not touched,
@@ -317,6 +360,7 @@ if {[info exists ::env(ECO_ROUND)]} {
     exit 0
   }
   global_route -end_incremental -congestion_report_file [file join $report_dir eco_${round}_congestion.rpt]
+  puts "round $round: trunk nets routed again beside new global routes: [release_trunk_neighbours]"
   check_placement -verbose
   check_clock_cells
   check_slvt_share

@@ -129,8 +129,10 @@ left lie beside ``tree_clk_core_l4_112_clock`` and involve two nets that the
 ECO's first round added. The databases of the two rounds show that the
 trunk net kept its wires in that round: the rule picks trunk nets by their
 pins, which lay more than 1 um from the new nets' pins, while the new nets'
-wires ran beside the trunk wire. Picking trunk nets by their wires against the
-new nets' global routes is the next fix, not yet made or run.
+wires ran beside the trunk wire. flow/eco.tcl now also routes again every trunk
+net that shares an M6 or M7 guide box with a net that has no wires, after the
+incremental global route. Read on F4's first-round database it picks 6 trunk
+nets, ``tree_clk_core_l4_112_clock`` among them; no whole flow has run it yet.
 
 The own checks of F4 passed the clock check (321.2, 253.3 and 214.7 ps
 insertion and 52.1, 48.2 and 46.0 ps skew at SS, TT and FF), four-state and
