@@ -1,5 +1,5 @@
 F4 and F5: scan enables repaired at global route, two ECO rounds, drive swap
-===========================================================================
+============================================================================
 
 Run F3 ended with setup at -73.0 ps, 104 slew misses and 26 M6 spacing
 markers, all three from the ECO stage (runs/f3_clock_tree_rebuild.rst). F4 is
@@ -133,6 +133,19 @@ wires ran beside the trunk wire. flow/eco.tcl now also routes again every trunk
 net that shares an M6 or M7 guide box with a net that has no wires, after the
 incremental global route. Read on F4's first-round database it picks 6 trunk
 nets, ``tree_clk_core_l4_112_clock`` among them; no whole flow has run it yet.
+
+F5's sign-off ended with SIGNOFF FAIL, 27 checks passed and routing failed
+on the same four markers, since the drive swap changes no wire::
+
+  PASS  electrical   13 of 13 items passed, 1258 s
+  PASS  slack        42 of 42 items passed, 1280 s
+  FAIL  routing      5 of 6 items passed, 5854 s
+  SIGNOFF FAIL foehn_roi (not signed off): 27 passed; failed: routing
+
+Its figures are in runs/signoff.csv (setup +2.2 ps at SS, hold +9.4 ps at FF
+and +17.9 ps at TT, 104.4 mW, 4 router violations). Its own checks passed the
+clock check (SLVT share 0.37%, 324 of 88,684 instances), the scan shift of
+all eight chains and four-state.
 
 The own checks of F4 passed the clock check (321.2, 253.3 and 214.7 ps
 insertion and 52.1, 48.2 and 46.0 ps skew at SS, TT and FF), four-state and

@@ -188,7 +188,7 @@ Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
      - +9.4 (extracted, after the ECO)
      - 0
      - 0 router markers
-     - insertion 321.2 ps, skew 52.1 ps at SS after the ECO; 68,033 logic cells; one slew miss
+     - insertion 321.2 ps, skew 52.1 ps at SS after the ECO; 68,033 logic cells; sign-off FAIL on one slew miss and 4 M6 spacing markers
    * - F5
      - 81549ae (flow add46dc)
      - drive swap, GDS, sign-off (F4's stages to the ECO)
@@ -197,7 +197,7 @@ Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
      - +9.4
      - 0
      - 
-     - one flop swapped to SLVT; no slew miss in the stage's reading
+     - one flop swapped to SLVT; sign-off FAIL on routing alone (4 M6 spacing markers)
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate

@@ -12,46 +12,47 @@ clock.
 
 ![routed layout](runs/final.png)
 
-**The block is not signed off.** The latest whole run, F4, is the RTL of
-commit 81549ae with the flow of commit 3f7a5a1, built from a clean build folder
-through the ECO to GDS with `make signoff SIGNOFF_ARGS=--record THREADS=10`
-(runs/f4_scan_enables_and_eco_rounds.rst). Its sign-off passed 26 checks,
-slack and clocks among them, and failed two: electrical, on one load pin
-3.8 ps over the slew limit, and routing, on four M6 spacing markers between
-nets that the ECO added and a 0.16 um clock trunk wire. F5 is commit add46dc,
-which adds the drive swap stage after the ECO. It ran that stage, finish, GDS,
-the own checks and the sign-off on F4's stage outputs, whose keys matched, and
-its sign-off passes electrical. Its routing is F4's. signoff/pending lists the
+**The block is not signed off.** The sign-off of run F5 (commit add46dc)
+ended SIGNOFF FAIL with 27 checks passed and one failed: routing, on four M6
+spacing markers between nets that the ECO added and a 0.16 um clock trunk
+wire. Slack, electrical, clocks, drc, rtl, gatesim and mutants all pass. F5 ran
+the drive swap stage, finish, GDS, the own checks and the sign-off on the
+stage outputs of run F4, the whole flow of commit 3f7a5a1 from a clean build
+folder with `make signoff SIGNOFF_ARGS=--record THREADS=10`, whose keys
+matched (runs/f4_scan_enables_and_eco_rounds.rst). signoff/pending lists the
 routing markers and the two own targets that stay missed, the global-route
-wire-delay correlation and the stage margins.
+wire-delay correlation and the stage margins. Commit 905ffa2, after F5, changes
+the ECO to route those trunk wires again with their neighbours; no whole flow
+has run it yet.
 
 ## Targets and results
 
-Figures come from run F5 (commit add46dc) and its sign-off unless another run
-is named; F4 and F5 share every stage up to the ECO. The runs are recorded in
+Figures come from run F5 (commit add46dc) and its sign-off, recorded in
+runs/signoff.csv, unless another run is named; F4 and F5 share every stage up
+to the ECO. The runs are recorded in
 runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F4 sign-off, bench |
-| testbench, 12 runs | all pass | 17 of 17 items | F4 sign-off, bench |
-| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F4 sign-off, gatesim |
+| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F5 sign-off, bench |
+| testbench, 12 runs | all pass | 17 of 17 items | F5 sign-off, bench |
+| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F5 sign-off, gatesim |
 | line and branch coverage | 90% | pass (3 of 3 items) | F5 sign-off, coverage |
-| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% | F4 sign-off, mutants |
+| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% | F5 sign-off, mutants |
 | logic cells | about 50,000 (ceiling 100,000) | 68,033 | F4 synthesis |
 | final netlist against the RTL | proved | proved, no point left | F5 sign-off, rtl |
 | core clock 943 ps, setup at SS | WNS >= 0 | +2.2 ps (42 of 42 slack items pass) | F5 sign-off, slack; drive swap stage |
-| hold at FF and TT | >= 0 | pass (+9.4 ps at FF in the flow's reading) | F5 sign-off, slack |
+| hold at FF and TT | >= 0 | +9.4 ps at FF, +17.9 ps at TT | F5 sign-off, slack |
 | slew and capacitance | Liberty and SDC limits | pass, 13 of 13 items (F4: one pin at 0.3238 ns against 0.32) | F5 sign-off, electrical |
-| clock-pin slew at TT | at most 60 ps | pass (22 of 22 items) | F4 sign-off, clocks |
+| clock-pin slew at TT | at most 60 ps | 55.5 ps (22 of 22 items pass) | F5 sign-off, clocks |
 | core insertion delay | at most 350 ps | 321.2 ps at SS, 253.3 at TT, 214.7 at FF | F4, scripts/check_clock.tcl |
 | core skew | at most 80 ps | 52.1 ps at SS, 48.2 at TT, 46.0 at FF | F4, scripts/check_clock.tcl |
 | 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.64% | F4 floorplan |
 | SLVT share | at most 35% | 0.37% (324 of 88,684 instances) | F5, scripts/check_clock.tcl |
-| static IR drop per rail | at most 3% | 2.05% on VDD, 2.23% on VSS | F4 sign-off, ir |
-| DRC | clean | clean on the 107 windows drawn | F4 sign-off, drc |
-| routing | no marker | 4 M6 spacing markers beside a trunk wire, on nets that the ECO added (F3: 26) | F4 sign-off, routing |
-| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F4 and F5 sign-off |
+| static IR drop per rail | at most 3% | 2.23% at worst (VSS) | F5 sign-off, ir |
+| DRC | clean | clean on the 107 windows drawn | F5 sign-off, drc |
+| routing | no marker | 4 M6 spacing markers beside a trunk wire, on nets that the ECO added (F3: 26) | F5 sign-off, routing (F4 the same) |
+| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F5 sign-off |
 | global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 23.0% (32.3% by latest load); best 35.7%, three attempts | F4 and F1, scripts/correlate_wires.tcl |
 | stage margins | at most 20 ps optimistic | 441.4 ps at synthesis, 318.2 at placement, 80.7 at the clock tree, 43.0 at global route | F4, scripts/stage_margins.tcl |
 | scan shift, eight chains | pass | 8 of 8 on the routed netlist | F5 |
