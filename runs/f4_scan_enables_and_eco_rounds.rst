@@ -147,6 +147,12 @@ and +17.9 ps at TT, 104.4 mW, 4 router violations). Its own checks passed the
 clock check (SLVT share 0.37%, 324 of 88,684 instances), the scan shift of
 all eight chains and four-state.
 
+The release run, ``signoff run signoff/foehn_roi.toml --release`` at commit
+add46dc on F5's build folder, ended the same way::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL foehn_roi (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The own checks of F4 passed the clock check (321.2, 253.3 and 214.7 ps
 insertion and 52.1, 48.2 and 46.0 ps skew at SS, TT and FF), four-state and
 the scan shift of all eight chains. The stage margins stayed missed (441.4 ps

@@ -63,6 +63,17 @@ best figure: coupling to neighbouring wires, which a global route cannot see,
 is 59% of the extracted capacitance, and even a factor fitted to each net
 alone brings only 70.1% of the nets within 10%.
 
+## Releases
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | add46dc | F5 (`make signoff SIGNOFF_ARGS=--record THREADS=10` on F4's stage outputs) | `signoff run signoff/foehn_roi.toml --release`: SIGNOFF FAIL, 28 checks passed (record 18 of 18 figures against runs/signoff.csv), routing failed on the four M6 spacing markers |
+
+Release 1.0 is not signed off. Its open items are the routing markers, the
+wire-delay correlation and the stage margins in signoff/pending. The hand-off
+views of F5 (`make views`) were read back by their tools and passed. Later
+commits change the ECO (905ffa2) and the documents, not the released layout.
+
 ## Layout of the repository
 
 | folder | contents |
