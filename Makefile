@@ -43,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: tech synth floorplan pdn place ci ci-flow ci-signoff check-floorplan early signoff test clean formal \
+.PHONY: tech synth floorplan pdn place ci-place ci ci-flow ci-signoff check-floorplan early signoff test clean formal \
 	four-state scan-shift scan-shift-placed correlate margins
 
 # TECHNOLOGY SETUP
@@ -70,15 +70,23 @@ pdn: floorplan
 place: pdn
 	$(call stage,place,flow/place.tcl flow/scan.tcl $(FLOW_INPUTS) $(FLOW_BUILD)/pdn.key,$(FLOW_SDC),$(FLOW_BUILD)/place.odb,$(OPENROAD) flow/place.tcl)
 
+# The placement script up to stitched and legalized global placement, for CI.
+ci-place: pdn
+	$(call stage,ci_place,flow/place.tcl flow/scan.tcl $(FLOW_INPUTS) $(FLOW_BUILD)/pdn.key,$(FLOW_SDC),$(FLOW_BUILD)/ci_place.odb,PLACE_STOP=global $(OPENROAD) flow/place.tcl)
+
 # CLOCK TREE, ROUTING AND FINISH
 include flow/back.mk
 
 # CHECKS
-check-floorplan: place
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+# On the placed database, or on the globally placed one that CI builds.
+CHECK_STAGE ?= place
+CHECK_TARGET := $(if $(filter ci_place,$(CHECK_STAGE)),ci-place,place)
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb -j $(THREADS) --out build/signoff/early
+check-floorplan: $(CHECK_TARGET)
+	CHECK_DB=$(FLOW_BUILD)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+early: $(CHECK_TARGET)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/$(CHECK_STAGE).odb -j $(THREADS) --out build/signoff/early
 
 # FOUR-STATE RESET CHECK
 # The second run must see det_valid unknown on each bad input.
@@ -96,12 +104,12 @@ scan-shift:
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
 	python3 scripts/scan_shift.py --negative --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
 
-$(FLOW_BUILD)/place.v: place
-	echo "read_db $(FLOW_BUILD)/place.odb; write_verilog $@" > $(FLOW_BUILD)/place_netlist.tcl
-	$(OPENROAD) $(FLOW_BUILD)/place_netlist.tcl > $(LOGS)/place_netlist.log 2>&1
+$(FLOW_BUILD)/$(CHECK_STAGE).v: $(CHECK_TARGET)
+	echo "read_db $(FLOW_BUILD)/$(CHECK_STAGE).odb; write_verilog $@" > $(FLOW_BUILD)/$(CHECK_STAGE)_netlist.tcl
+	$(OPENROAD) $(FLOW_BUILD)/$(CHECK_STAGE)_netlist.tcl > $(LOGS)/$(CHECK_STAGE)_netlist.log 2>&1
 
-scan-shift-placed: $(FLOW_BUILD)/place.v
-	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/place.v
+scan-shift-placed: $(FLOW_BUILD)/$(CHECK_STAGE).v
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/$(CHECK_STAGE).v
 
 ci-flow: check-floorplan early scan-shift-placed
 
@@ -115,8 +123,9 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # The function checks, the four-state check and the proofs run in the
-# background beside the flow to placement, since the mutants alone take most
-# of the time; the three checks on the placed database then run side by side.
+# background beside the flow to global placement, since the mutants alone take
+# most of the time. The three checks on the globally placed database then run
+# side by side.
 # The target fails at the end if any part failed, and prints how long each took.
 CI_BACKGROUND := ci-signoff four-state formal
 ci:
@@ -127,9 +136,9 @@ ci:
 	    echo "ci: $$target took $$(( $$(date +%s) - begin )) s" >> $(LOGS)/ci_$$target.log; exit $$rc; } & \
 	  pids="$$pids $$!:$$target"; \
 	done; \
-	for target in place ci-flow $(TEST_TARGETS); do \
+	for target in ci-place ci-flow $(TEST_TARGETS); do \
 	  begin=$$(date +%s); \
-	  $(MAKE) --no-print-directory -j3 $$target || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory -j3 CHECK_STAGE=ci_place $$target || failed="$$failed $$target"; \
 	  echo "ci: $$target took $$(( $$(date +%s) - begin )) s"; \
 	done; \
 	for entry in $$pids; do \
@@ -157,7 +166,7 @@ margins:
 # The sign-off run starts in the background and the own checks all run beside
 # it, whatever any of them finds. The target fails at the end if any of them
 # failed. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := check-clock four-state formal scan-shift correlate margins
+OWN_CHECKS := check-floorplan check-clock four-state formal scan-shift correlate margins
 SIGNOFF_ARGS ?=
 
 signoff: gds

@@ -1499,8 +1499,8 @@ bad input:
   scan, enable and clock pins, with every D pin at X, so an enable that fails
   to reach a flop shows as X at ``scan_out``. Its negative run swaps two scan
   inputs in chain 2 and drops a flop from chain 7's list, and must fail on
-  exactly those chains. CI runs it on the placed netlist, sign-off on the
-  routed one.
+  exactly those chains. CI runs it on the globally placed netlist, sign-off
+  on the routed one.
 - Unknown outputs (``scripts/four_state.py``). Yosys elaborates the RTL
   without optimization (every flop, memory and X kept) and Icarus simulates it
   with every flop and memory unknown at the start, the resets held and
@@ -1515,7 +1515,8 @@ bad input:
   the flow's settings to the floorplan and scan targets: outline and starting
   utilization, keep-outs and channel widths, pin sides, macro orientations and
   the x-range rule, chains, routing layers, and placed density in the
-  classifier array region.
+  classifier array region. CI runs it on the global placement, legalized
+  without repair, and ``make signoff`` on the placed design.
 - Clock (``scripts/check_clock.tcl``). It reads insertion delay and skew at
   every corner and mode on the extracted layout, the number of gates on each
   clock path, the cells of the tree, and the SLVT share (at most 35% of

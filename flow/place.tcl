@@ -29,6 +29,16 @@ global_connect
 check_supply_pins
 check_constraints
 
+# CI STOP
+# CI runs the flow through global placement, legalized so that the floorplan
+# check can judge the macro halos, and checks that database.
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  detailed_placement
+  check_placement -verbose
+  write_stage ci_place
+  exit
+}
+
 # DESIGN REPAIR
 # The functional constraints hold scan_en and scan_mode constant, so buffer_ports and
 # repair_design would leave their nets, which reach every scan flop, unbuffered. They

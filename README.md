@@ -99,7 +99,7 @@ repository; `make tech` writes run-time copies into build/.
 
 ## Use
 
-    bash .ci/run            # the test command: function checks, four-state, mutant proofs, flow through placement, scan shift
+    bash .ci/run            # the test command: function checks, four-state, mutant proofs, flow through global placement, scan shift
     make place              # technology setup, synthesis, floorplan, power grid, placement
     make signoff            # the whole flow and the sign-off run (hours)
     make views              # hand-off views from the final database, each read back by its tool
