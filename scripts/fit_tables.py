@@ -12,6 +12,13 @@ DELAY_LIMIT = 0.10        # relative, global-route wire delay against extraction
 DELAY_SHARE = 0.90        # of the nets over the length threshold
 OPTIMISM_LIMIT = 20.0     # ps, stage slack less its margin against routed slack
 MARGIN_STEP = 5           # ps
+ENDPOINT_CLASSES = [("gate enable", re.compile(r"/ENA$")),
+                    ("memory input", re.compile(r"u_macro/")),
+                    ("register", re.compile(r""))]
+
+
+def endpoint_class(name):
+    return next(label for label, pattern in ENDPOINT_CLASSES if pattern.search(name))
 FIT_SHARE = 0.02          # least share of global-route length that a layer needs to be fitted
 FACTOR_RANGE = (0.2, 5.0)
 CAPACITANCE_UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6}
@@ -630,6 +637,7 @@ def margins(arguments):
     say(f"{'stage':13} {'matched':>8} {'margin':>7} {'max optim.':>11} {'mean':>7} {'over':>5}"
         f" {'fitted':>7}  worst endpoint")
     proposal = {}
+    classes = []
     verdict = 0
     for stage, (setup, hold) in stage_margins.items():
         _, rows = read_table(directory / f"{stage}.tsv", ["endpoint", "slack"])
@@ -661,6 +669,19 @@ def margins(arguments):
                 " original of a clock gate copy")
         if optimism[worst] > OPTIMISM_LIMIT:
             verdict = 1
+        for label, _ in ENDPOINT_CLASSES:
+            members = [name for name in slack if endpoint_class(name) == label]
+            if members:
+                needed = max(slack[name] - final[name] for name in members) - OPTIMISM_LIMIT
+                classes.append((stage, label, len(members), max(optimism[name] for name in members),
+                                max(0, MARGIN_STEP * math.ceil(needed / MARGIN_STEP))))
+
+    # Margins that each endpoint class alone would need, for a table with
+    # class margins.
+    say("")
+    say(f"{'stage':13} {'class':13} {'count':>6} {'max optim.':>11} {'fitted':>7}")
+    for stage, label, count, worst_optimism, fitted in classes:
+        say(f"{stage:13} {label:13} {count:6d} {worst_optimism:11.1f} {fitted:7d}")
 
     width = max(len(stage) for stage in proposal)
     table = ["# STAGE MARGINS",
