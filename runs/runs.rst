@@ -198,6 +198,15 @@ Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
      - 0
      - 
      - one flop swapped to SLVT; sign-off FAIL on routing alone (4 M6 spacing markers)
+   * - F6
+     - 81549ae (flow 2998167)
+     - ECO, drive swap, GDS, sign-off (F4's stages to detailed route)
+     - +8.5
+     - 0
+     - +9.4
+     - 0
+     - 1 spacing marker (sign-off routing)
+     - insertion 322.2 ps, skew 53.1 ps at SS after the ECO; sign-off OPEN on routing alone (1 M6 spacing marker between two trunk nets)
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -264,3 +273,9 @@ the ECO runs two rounds (runs/f4_scan_enables_and_eco_rounds.rst). Its
 sign-off failed only on one load pin at 323.8 ps against the 320 ps slew
 limit. F5 adds the drive swap stage after the ECO and ran it, finish, GDS and
 the sign-off on F4's stage outputs.
+
+F6 is commit 2998167 on F4's stage outputs to detailed routing. Its ECO also
+routes again the trunk nets that share an M6 or M7 guide box with a new net
+(runs/f6_trunk_neighbours.rst). The sign-off run left one M6 spacing marker,
+between two trunk nets that the ECO had routed again side by side, against
+four on F4 and F5.

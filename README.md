@@ -12,51 +12,50 @@ clock.
 
 ![routed layout](runs/final.png)
 
-**The block is not signed off.** The sign-off of run F5 (commit add46dc)
-ended SIGNOFF FAIL with 27 checks passed and one failed: routing, on four M6
-spacing markers between nets that the ECO added and a 0.16 um clock trunk
-wire. Slack, electrical, clocks, drc, rtl, gatesim and mutants all pass. F5 ran
-the drive swap stage, finish, GDS, the own checks and the sign-off on the
-stage outputs of run F4, the whole flow of commit 3f7a5a1 from a clean build
-folder with `make signoff SIGNOFF_ARGS=--record THREADS=10`, whose keys
-matched (runs/f4_scan_enables_and_eco_rounds.rst). signoff/pending lists the
-routing markers and the two own targets that stay missed, the global-route
-wire-delay correlation and the stage margins. Commit 905ffa2, after F5, changes
-the ECO to route those trunk wires again with their neighbours; no whole flow
-has run it yet.
+**The block is not signed off.** The sign-off of run F6 (commit 2998167)
+ended SIGNOFF OPEN with 27 checks passed and routing open on one M6 spacing
+marker between two 0.16 um clock trunk wires that the ECO routed again side
+by side. Slack, electrical, clocks, drc, rtl, gatesim and mutants all pass.
+F6 ran the ECO, the drive swap stage, finish, GDS, the own checks and the
+sign-off on the stage outputs of run F4, the whole flow of commit 3f7a5a1 from
+a clean build folder, whose keys matched through detailed routing
+(runs/f6_trunk_neighbours.rst). Routing has had three different attempts (26,
+4 and 1 markers) and stays in signoff/pending with its best figure, beside the
+two own targets that stay missed, the global-route wire-delay correlation and
+the stage margins.
 
 ## Targets and results
 
-Figures come from run F5 (commit add46dc) and its sign-off, recorded in
-runs/signoff.csv, unless another run is named; F4 and F5 share every stage up
-to the ECO. The runs are recorded in
+Figures come from run F6 (commit 2998167) and its sign-off, recorded in
+runs/signoff.csv, unless another run is named; F4, F5 and F6 share every stage
+up to detailed routing, and F5 is release 1.0. The runs are recorded in
 runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F5 sign-off, bench |
-| testbench, 12 runs | all pass | 17 of 17 items | F5 sign-off, bench |
-| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F5 sign-off, gatesim |
-| line and branch coverage | 90% | pass (3 of 3 items) | F5 sign-off, coverage |
-| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% | F5 sign-off, mutants |
+| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F6 sign-off, bench |
+| testbench, 12 runs | all pass | 17 of 17 items | F6 sign-off, bench |
+| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F6 sign-off, gatesim |
+| line and branch coverage | 90% | pass (3 of 3 items) | F6 sign-off, coverage |
+| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% | F6 sign-off, mutants |
 | logic cells | about 50,000 (ceiling 100,000) | 68,033 | F4 synthesis |
-| final netlist against the RTL | proved | proved, no point left | F5 sign-off, rtl |
-| core clock 943 ps, setup at SS | WNS >= 0 | +2.2 ps (42 of 42 slack items pass) | F5 sign-off, slack; drive swap stage |
-| hold at FF and TT | >= 0 | +9.4 ps at FF, +17.9 ps at TT | F5 sign-off, slack |
-| slew and capacitance | Liberty and SDC limits | pass, 13 of 13 items (F4: one pin at 0.3238 ns against 0.32) | F5 sign-off, electrical |
-| clock-pin slew at TT | at most 60 ps | 55.5 ps (22 of 22 items pass) | F5 sign-off, clocks |
-| core insertion delay | at most 350 ps | 321.2 ps at SS, 253.3 at TT, 214.7 at FF | F4, scripts/check_clock.tcl |
-| core skew | at most 80 ps | 52.1 ps at SS, 48.2 at TT, 46.0 at FF | F4, scripts/check_clock.tcl |
+| final netlist against the RTL | proved | proved, no point left | F6 sign-off, rtl |
+| core clock 943 ps, setup at SS | WNS >= 0 | +8.5 ps (42 of 42 slack items pass) | F6 sign-off, slack |
+| hold at FF and TT | >= 0 | +9.4 ps at FF, +17.9 ps at TT | F6 sign-off, slack |
+| slew and capacitance | Liberty and SDC limits | pass, 13 of 13 items (worst 0.3172 ns against 0.32) | F6 sign-off, electrical; drive swap stage |
+| clock-pin slew at TT | at most 60 ps | 55.5 ps (22 of 22 items pass) | F6 sign-off, clocks |
+| core insertion delay | at most 350 ps | 322.2 ps at SS, 254.2 at TT, 215.6 at FF | F6, scripts/check_clock.tcl |
+| core skew | at most 80 ps | 53.1 ps at SS, 49.1 at TT, 46.9 at FF | F6, scripts/check_clock.tcl |
 | 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.64% | F4 floorplan |
-| SLVT share | at most 35% | 0.37% (324 of 88,684 instances) | F5, scripts/check_clock.tcl |
-| static IR drop per rail | at most 3% | 2.23% at worst (VSS) | F5 sign-off, ir |
-| DRC | clean | clean on the 107 windows drawn | F5 sign-off, drc |
-| routing | no marker | 4 M6 spacing markers beside a trunk wire, on nets that the ECO added (F3: 26) | F5 sign-off, routing (F4 the same) |
-| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F5 sign-off |
-| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 23.0% (32.3% by latest load); best 35.7%, three attempts | F4 and F1, scripts/correlate_wires.tcl |
-| stage margins | at most 20 ps optimistic | 441.4 ps at synthesis, 318.2 at placement, 80.7 at the clock tree, 43.0 at global route | F4, scripts/stage_margins.tcl |
-| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F5 |
-| four-state after reset | no unknown control output | none unknown | F4 |
+| SLVT share | at most 35% | 0.37% (324 of 88,682 instances) | F6, drive swap stage |
+| static IR drop per rail | at most 3% | 2.23% at worst (VSS) | F6 sign-off, ir |
+| DRC | clean | clean on the 107 windows drawn | F6 sign-off, drc |
+| routing | no marker | 1 M6 spacing marker between two trunk wires (F3: 26, F4: 4) | F6 sign-off, routing |
+| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F6 sign-off |
+| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 23.0% (32.3% by latest load); best 35.7%, three attempts | F6 and F1, scripts/correlate_wires.tcl |
+| stage margins | at most 20 ps optimistic | 440.3 ps at synthesis, 317.1 at placement, 80.7 at the clock tree, 29.7 at global route | F6, scripts/stage_margins.tcl |
+| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F6 |
+| four-state after reset | no unknown control output | none unknown | F6 |
 
 The wire-delay target is missed after three attempts, and stays open with its
 best figure: coupling to neighbouring wires, which a global route cannot see,
@@ -104,9 +103,13 @@ repository; `make tech` writes run-time copies into build/.
     make signoff            # the whole flow and the sign-off run (hours)
     make views              # hand-off views from the final database, each read back by its tool
 
-A dry run of .ci/run at commit 2dd79e7, on a fresh clone with an empty HOME
-beside two flow runs, took 1,864 s: placement 1,248 s of a 1,691 s flow to
-placement, and the function checks 716 s beside it.
+CI runs the flow through global placement, legalized without repair
+(`make ci-place`), and the floorplan check, `signoff run --early` and the scan
+shift on that database. A dry run of .ci/run at commit aba9a29, on a fresh
+clone with an empty HOME beside one flow run at 8 threads, took 1,740 s:
+global placement 1,098 s of a 1,541 s flow, and the function checks 688 s
+beside it. That is still over the 20 minutes that CI aims at; the
+timing-driven global placement is most of it.
 
 Stages key on the content of their inputs, save a database in build/flow, and
 restart from the stage that changed. THREADS pins the thread count (default 8).
@@ -116,9 +119,9 @@ stage out; FINISH_FROM=eco leaves out the drive swap that follows the ECO.
 ## Own checks
 
 Each of these has been seen to fail on a bad input. `make signoff` runs the
-ones marked with a star after the GDS, and then the sign-off command.
+ones marked with a star after the GDS, beside the sign-off command.
 
-- scripts/check_floorplan.tcl holds the placed design and the flow's settings to
+- scripts/check_floorplan.tcl (*) holds the placed design and the flow's settings to
   the floorplan and scan targets (3:2 outline and 53% starting utilization,
   keep-outs, pin sides, macro orientation, chains, routing layers, placed
   density of the classifier array).
@@ -128,7 +131,8 @@ ones marked with a star after the GDS, and then the sign-off command.
   all-unknown start and fails if a control output, a clock-gate enable or an
   enabled memory control is unknown after reset.
 - scripts/scan_shift.py (*) shifts a pattern through each of the eight scan
-  chains of a netlist (the routed one at sign-off, the placed one in CI).
+  chains of a netlist (the routed one at sign-off, the globally placed one
+  in CI).
 - scripts/correlate_wires.tcl (*) compares the global-route wire delay with the
   OpenRCX extraction on nets over 50 um and fits per-layer R and C factors.
   scripts/correlation_study.py splits the difference into its terms and tries
@@ -154,15 +158,17 @@ now shows.
 
 ## Known issues
 
-See signoff/pending for every open item with its figure. Every detailed
-route of the ECO stops once or twice with DRT-1231 on the scan enable pin of a
-flop whose scan enable net it buffered again, and routes on the third attempt,
-which makes the stage take about 106 minutes at 10 threads. Routing the trunk
-nets again beside the ECO's nets added 8.9 ps to the insertion delay of F4 in
-its first round. repair_design judges a net by its driver's slew, so a long
+See signoff/pending for every open item with its figure. The first round of
+the ECO stops twice in its detailed route with DRT-1231 on the scan enable pin
+of a flop whose scan enable net it buffered again, and routes on the third
+attempt, so the stage takes about 110 minutes at 8 threads (F6). Routing the
+trunk nets again beside the ECO's nets added 8.7 ps to the insertion delay of
+F6 in its first round, and the ECO's route of two trunk wires side by side
+left F6's one spacing marker, which the detailed router does not report. repair_design judges a net by its driver's slew, so a long
 net from a weak driver can stay over the limit at a far load; the drive swap
 stage mends such pins without routing. The stage margins are far from their
-target at synthesis and placement, where clock-gate enables are timed with
-ideal clocks (runs/f1_margin_causes.rst). Mutant 99 survives with neither a
+target at synthesis and placement, at the clock-gate copy enables and one
+memory input; past synthesis the register endpoints alone miss by less than
+8 ps (runs/f6_trunk_neighbours.rst, runs/f1_margin_causes.rst). Mutant 99 survives with neither a
 test nor a proof, since it only delays records by three or four cycles, which
 the specification does not bound.
