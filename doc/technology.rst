@@ -6,10 +6,11 @@ Foehn-ROI is built on the ASAP7 kit as the OpenROAD flow scripts install it
 threshold flavours and the kit's fakeram macros. These notes give the choices
 that we made on top of the kit, with the figures of the run that backs each
 one, so that a later block can start from them. Every figure here names its
-run. Most come from run F5, the routed layout with both ECO rounds and the
-drive swap, or from run F4, whose layout is the same except for the threshold
-flavour of one flop (Runs, and F4 and F5: scan enables repaired at global route,
-two ECO rounds, drive swap). A few studies have only been made on run F1, the
+run. Most come from run F6, the routed layout of release 1.1 with both ECO
+rounds and the drive swap (Runs, and F6: trunk nets routed again beside new
+global routes), or from run F4, whose stages F6 shares up to detailed routing
+(Runs, and F4 and F5: scan enables repaired at global route, two ECO rounds,
+drive swap). A few studies have only been made on run F1, the
 frozen RTL routed to GDS without the ECO (Runs, and F1: whole sign-off), and
 their figures are marked as F1's.
 
@@ -96,8 +97,12 @@ The clock trunk nets carry a rule of 0.16 um width and 0.072 um spacing on M6
 and M7 (``flow/cts.tcl``). The deck forbids a width that is an even multiple
 of the minimum on those layers (M6.W.3 and M7.W.3), and 0.16 um is the
 narrowest wide width that the layers' width table allows. Run F1 still drew
-the trunk at double width and had 87 and 8 markers from it, while run F4's
-sign-off passes its drc check on 107 of the die's 532 windows.
+the trunk at double width and had 87 and 8 markers from it, while run F6's
+sign-off passes its drc check on 107 of the die's 532 windows. An ECO's
+detailed route can draw two of these wires 0.032 um apart at a line end,
+where the LEF's spacing table asks 0.072 um, without reporting it: run F6's
+ECO routed two trunk nets again side by side and left one such marker, which
+only sign-off's routing check found.
 
 pdngen's default via arrays break the deck's spacing between M6 and M7 and
 between M8 and M9. We connect M6 to M7 with a cut pitch of 0.078 um and M8 to
@@ -114,8 +119,8 @@ Taps, fillers, decaps and macros are not counted, since none of them has a
 flavour choice. Every stage that repairs timing checks the share
 (``check_slvt_share``) and stops above the limit.
 
-Run F5 uses SLVT for 0.37% of its instances (324 of 88,684), read by the clock
-check on the final layout. One of them is the flop that the drive swap moved
+Run F6 uses SLVT for 0.37% of its instances (324 of 88,682), read by the drive
+swap stage on the final netlist. One of them is the flop that the drive swap moved
 from LVT to SLVT.
 
 Clock tree cells
@@ -245,7 +250,7 @@ Correlation with extraction
 
 We compare the Elmore delay from driver to each load after global routing
 with the OpenRCX extraction of the routed layout, on the nets over 50 um. The
-target is 90% of those nets with every load within 10%. Run F5 has 4,232 such
+target is 90% of those nets with every load within 10%. Run F6 has 4,232 such
 nets, of which 4,166 are matched by name at global routing, and run F1 had
 4,264, all matched.
 
@@ -254,13 +259,13 @@ nets, of which 4,166 are matched by name at global routing, and run F1 had
 
    * - estimate
      - run F1
-     - run F5
+     - run F6
    * - the table above
      - 22.9%
      - 23.0%
    * - per-layer R and C fitted to the routed totals
      - 19.6%
-     - 18.5%
+     - 18.4%
    * - coupling taken from each route's global-route congestion
      - 35.7%
      - not run
@@ -268,7 +273,7 @@ nets, of which 4,166 are matched by name at global routing, and run F1 had
      - 70.1%
      - not run
 
-The target is still missed. Run F5 puts 23.0% of the nets within 10% with the
+The target is still missed. Run F6 puts 23.0% of the nets within 10% with the
 table above, and the best figure so far is the 35.7% of the coupling estimate
 on run F1. The fitted totals agree with extraction within a few percent on
 every layer, so the spread lies inside the nets. On run F1 coupling was 59% of
@@ -284,12 +289,12 @@ table above is kept, and F1's fit is recorded in
    * - layer
      - R factor, run F1
      - C factor, run F1
-     - R factor, run F5
-     - C factor, run F5
+     - R factor, run F6
+     - C factor, run F6
    * - M2
      - 0.615
      - 0.836
-     - 0.597
+     - 0.598
      - 0.828
    * - M3
      - 0.987
@@ -309,8 +314,8 @@ table above is kept, and F1's fit is recorded in
    * - M6
      - 0.962
      - 0.950
-     - 0.957
-     - 0.967
+     - 0.958
+     - 0.966
    * - M7
      - 0.987
      - 1.163
@@ -334,21 +339,21 @@ estimates, the tree adds real skew, and global routing adds the routed layers.
      - hold
      - most optimistic, run F1
      - fitted setup, run F1
-     - most optimistic, run F4
-     - fitted setup, run F4
+     - most optimistic, run F6
+     - fitted setup, run F6
    * - synthesis
      - 120
      - 0
      - 496.3
      - 600
-     - 441.4
+     - 440.3
      - 545
    * - placement
      - 60
      - 0
      - 413.4
      - 455
-     - 318.2
+     - 317.1
      - 360
    * - clock tree
      - 40
@@ -362,15 +367,44 @@ estimates, the tree adds real skew, and global routing adds the routed layers.
      - 10
      - 45.9
      - 50
-     - 43.0
-     - 45
+     - 29.7
+     - 30
 
-Every stage still misses the 20 ps target on run F4 (200 worst endpoints at
-SS). The fitted margins are not adopted. Placement is 32.7 ps pessimistic on
-average, and the largest misses of synthesis and placement are the enables of
-clock-gate copies, which do not exist before the tree, while the clock-tree
-row's worst endpoint is a memory's write data. Margins sized for these few
-paths would make every stage repair hundreds of picoseconds that routing never
-asks for. A later block should give the clock-gate enables the tree's latency
-at placement, and the memory inputs a margin of their own. F1's fitted table
-is recorded in ``runs/tables/margins_f1.tcl``.
+Every stage still misses the 20 ps target on run F6 (200 worst endpoints at
+SS), and the fitted margins are not adopted. Split by endpoint class, the
+misses are the clock-gate copy enables and one memory input, while the 182
+register endpoints are close to their margins past synthesis.
+
+.. list-table:: Most optimistic endpoint and fitted setup margin by class, ps, run F6
+   :header-rows: 1
+
+   * - stage
+     - registers (182)
+     - gate enables (17)
+     - memory input (1)
+   * - synthesis
+     - 254.4, 355
+     - 440.3, 545
+     - 415.0, 515
+   * - placement
+     - 27.3, 70
+     - 317.1, 360
+     - 263.8, 305
+   * - clock tree
+     - 24.8, 45
+     - -1.0, 20
+     - 80.7, 105
+   * - global route
+     - 4.6, 5
+     - -8.0, 0
+     - 29.7, 30
+
+The enables of the clock-gate copies only reach the copies once the tree
+stage has made them, so before the tree their enable net is one short net.
+The memory input is ``wd_in[31]`` of ``u_row_buffer.bank[0]``. Margins sized
+for these few paths would make every stage repair hundreds of picoseconds
+that routing never asks for. A later block should give the gate enables and
+the memory inputs margins of their own, or an estimate that sees the copies
+and the tree stage's hold buffers, and raise the register margins to 70 ps at
+placement and 45 ps at the clock tree. F1's fitted table is recorded in
+``runs/tables/margins_f1.tcl``.

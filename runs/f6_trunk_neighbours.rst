@@ -84,6 +84,17 @@ slew 55.5 ps at TT, the worst load-pin slew 317.2 ps against 320, IR drop
 2.05% on VDD and 2.23% on VSS, and power 104.4 mW on the workload. The
 figures are in runs/signoff.csv.
 
+F6 is release 1.1. Its release run, ``signoff run signoff/foehn_roi.toml
+--release -j 6`` on F6's build folder, failed on the same marker::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL foehn_roi (not signed off): 28 passed; failed: routing; not applicable: frozen,
+  antenna, rebuilt, levels, faults
+
+``make views`` on F6's final layout read every view back with its tool and
+passed. The detection-port model differs from the block by 42 to 51 ps of
+setup and 28 to 42 ps of hold, as on F5.
+
 The marker left
 ---------------
 

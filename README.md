@@ -28,7 +28,7 @@ the stage margins.
 
 Figures come from run F6 (commit 2998167) and its sign-off, recorded in
 runs/signoff.csv, unless another run is named; F4, F5 and F6 share every stage
-up to detailed routing, and F5 is release 1.0. The runs are recorded in
+up to detailed routing. F5 is release 1.0 and F6 release 1.1. The runs are recorded in
 runs/runs.rst.
 
 | target | limit | measured | run |
@@ -67,11 +67,16 @@ alone brings only 70.1% of the nets within 10%.
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | add46dc | F5 (`make signoff SIGNOFF_ARGS=--record THREADS=10` on F4's stage outputs) | `signoff run signoff/foehn_roi.toml --release`: SIGNOFF FAIL, 28 checks passed (record 18 of 18 figures against runs/signoff.csv), routing failed on the four M6 spacing markers |
+| 1.1 | 2998167 | F6 (`make signoff SIGNOFF_ARGS=--record THREADS=8` on F4's stage outputs to detailed routing) | `signoff run signoff/foehn_roi.toml --release -j 6`: SIGNOFF FAIL, 28 checks passed (record 18 of 18), routing failed on one M6 spacing marker |
 
-Release 1.0 is not signed off. Its open items are the routing markers, the
-wire-delay correlation and the stage margins in signoff/pending. The hand-off
-views of F5 (`make views`) were read back by their tools and passed. Later
-commits change the ECO (905ffa2) and the documents, not the released layout.
+Neither release is signed off. The open items of 1.1 are the routing marker,
+the wire-delay correlation and the stage margins in signoff/pending. The
+hand-off views of F6 (`make views`, `make views-tables RUN_NAME=F6`) were read
+back by their tools and passed, and doc/integration.rst takes its figures from
+them. Release 1.1 changes the ECO (905ffa2) against 1.0, and has setup at
++8.5 ps where 1.0 has +2.2 ps. Later commits change CI's placement target
+(aba9a29), the margin summary (d9c9c8d) and the documents, not the released
+layout.
 
 ## Layout of the repository
 
