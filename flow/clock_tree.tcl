@@ -374,3 +374,68 @@ proc report_timing_summary {tag} {
       [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total [llength $failing]]
   }
 }
+
+# CLASS MARGINS
+# An endpoint class whose stage margin (flow/tech/margins.tcl) is larger than
+# the register margin, which is the stage's repair margin, is held to it by
+# extra setup uncertainty on its capture clock pins while the stage repairs.
+# Only memory inputs can be held so: a clock gate's clock pin uncertainty
+# would reach the registers behind the gate too.
+#
+# A pin's uncertainty replaces its clock's, so the clock's own is measured
+# first, as the slack that a pin uncertainty of zero gives back at a memory
+# input, and every macro's slack is read again to show that it lost exactly
+# the extra margin.
+proc constrained_input {inst_name} {
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"] {
+    if {[get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e9} {
+      return [list $pin $slack]
+    }
+  }
+  fail "class margins: $inst_name has no constrained data input"
+}
+
+proc apply_class_margins {stage} {
+  set margin [dict get $::stage_margins $stage]
+  set setup [dict get $margin setup]
+  if {[dict get $margin gate_enable] > $setup} {
+    fail "class margins: the $stage gate enable margin exceeds the register margin, which repair cannot hold"
+  }
+  set extra [expr {[dict get $margin memory_input] - $setup}]
+  set ::class_margin_pins {}
+  if {$extra <= 0} {
+    puts "class margins: $stage repairs every class to the register margin of $setup ps"
+    return
+  }
+  set probes {}
+  foreach iterm [macro_clock_pins] {
+    set inst_name [[$iterm getInst] getName]
+    lappend ::class_margin_pins [sta::find_pin "$inst_name/[[$iterm getMTerm] getName]"]
+    lappend probes {*}[constrained_input $inst_name]
+  }
+  if {$::class_margin_pins eq {}} {
+    fail "class margins: no memory clock pins"
+  }
+  lassign $probes probe slack
+  set_clock_uncertainty -setup 0 [lindex $::class_margin_pins 0]
+  set clock_uncertainty [expr {[get_property $probe slack_max] - $slack}]
+  unset_clock_uncertainty -setup [lindex $::class_margin_pins 0]
+  set_clock_uncertainty -setup [expr {$clock_uncertainty + $extra}] $::class_margin_pins
+  foreach {pin before} $probes {
+    set lost [expr {$before - [get_property $pin slack_max]}]
+    if {abs($lost - $extra) > 0.01} {
+      fail "class margins: [get_full_name $pin] lost $lost ps of slack, not $extra"
+    }
+  }
+  puts [format "class margins: %d memory clock pins at %.1f ps setup uncertainty (clock %.1f ps + %d ps), so memory inputs repair to %d ps" \
+    [llength $::class_margin_pins] [expr {$clock_uncertainty + $extra}] $clock_uncertainty $extra [dict get $margin memory_input]]
+}
+
+proc remove_class_margins {} {
+  if {$::class_margin_pins ne {}} {
+    unset_clock_uncertainty -setup $::class_margin_pins
+    set ::class_margin_pins {}
+  }
+}

@@ -219,8 +219,10 @@ unset_case_analysis $scan_controls
 repair_design
 set_case_analysis 0 $scan_controls
 set margin [dict get $stage_margins clock_tree]
+apply_class_margins clock_tree
 repair_timing -setup -setup_margin [dict get $margin setup] -repair_tns 100
 repair_timing -hold -hold_margin [dict get $margin hold] -setup_margin [dict get $margin setup]
+remove_class_margins
 
 # LEGALIZATION
 detailed_placement -max_displacement {100 60}

@@ -64,8 +64,10 @@ if {$step eq "global"} {
   global_route -end_incremental -congestion_report_file [file join $report_dir groute_congestion_design.rpt]
 
   estimate_parasitics -global_routing
+  apply_class_margins global_route
   repair_timing -setup -setup_margin [dict get $margin setup] -repair_tns 100
   repair_timing -hold -hold_margin [dict get $margin hold] -setup_margin [dict get $margin setup]
+  remove_class_margins
   global_route -start_incremental
   detailed_placement -max_displacement {100 60}
   global_route -end_incremental -congestion_report_file [file join $report_dir groute_congestion_timing.rpt]

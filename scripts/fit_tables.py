@@ -12,13 +12,15 @@ DELAY_LIMIT = 0.10        # relative, global-route wire delay against extraction
 DELAY_SHARE = 0.90        # of the nets over the length threshold
 OPTIMISM_LIMIT = 20.0     # ps, stage slack less its margin against routed slack
 MARGIN_STEP = 5           # ps
-ENDPOINT_CLASSES = [("gate enable", re.compile(r"/ENA$")),
-                    ("memory input", re.compile(r"u_macro/")),
+ENDPOINT_CLASSES = [("gate_enable", re.compile(r"/ENA$")),
+                    ("memory_input", re.compile(r"u_macro/")),
                     ("register", re.compile(r""))]
 
 
 def endpoint_class(name):
     return next(label for label, pattern in ENDPOINT_CLASSES if pattern.search(name))
+
+
 FIT_SHARE = 0.02          # least share of global-route length that a layer needs to be fitted
 FACTOR_RANGE = (0.2, 5.0)
 CAPACITANCE_UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6}
@@ -613,6 +615,13 @@ def wires(arguments):
 
 
 # STAGE MARGINS
+def fit(differences):
+    """The least margin, in steps of MARGIN_STEP and not below zero, that keeps
+    every stage slack less margin within OPTIMISM_LIMIT of its final slack."""
+    needed = max(differences) - OPTIMISM_LIMIT
+    return max(0, MARGIN_STEP * math.ceil(needed / MARGIN_STEP))
+
+
 def margins(arguments):
     directory = Path(arguments.directory)
     stage_margins = {}
@@ -621,6 +630,19 @@ def margins(arguments):
         if not parsed:
             raise DataError(f"unreadable margin '{item}', expected STAGE=SETUP:HOLD")
         stage_margins[parsed[1]] = (float(parsed[2]), float(parsed[3]))
+    # Class margins, where a class has one of its own: register endpoints
+    # take the stage's setup margin.
+    class_margins = {}
+    labels = [label for label, _ in ENDPOINT_CLASSES if label != "register"]
+    for item in arguments.class_margin or []:
+        parsed = re.fullmatch(r"(\w+):(\w+)=(-?\d+(?:\.\d+)?)", item)
+        if not parsed:
+            raise DataError(f"unreadable class margin '{item}', expected STAGE:CLASS=SETUP")
+        if parsed[1] not in stage_margins:
+            raise DataError(f"class margin '{item}' names a stage without a margin")
+        if parsed[2] not in labels:
+            raise DataError(f"class margin '{item}' names no class of {', '.join(labels)}")
+        class_margins[(parsed[1], parsed[2])] = float(parsed[3])
     _, final_rows = read_table(directory / "final.tsv", ["endpoint", "slack", "group"])
     final = {row["endpoint"]: number(row["slack"], "final.tsv") for row in final_rows}
     if len(final) < arguments.endpoints:
@@ -631,11 +653,12 @@ def margins(arguments):
     say("STAGE MARGINS")
     say(f"{len(final)} worst endpoints of routed, extracted timing (setup, SS, func),"
         f" final slack {min(final.values()):.1f} to {max(final.values()):.1f} ps")
-    say("optimism = stage slack - stage setup margin - final slack, limit "
+    say("optimism = stage slack - setup margin of the endpoint's class - final slack, limit "
         f"{OPTIMISM_LIMIT:.0f} ps")
     say("")
     say(f"{'stage':13} {'matched':>8} {'margin':>7} {'max optim.':>11} {'mean':>7} {'over':>5}"
         f" {'fitted':>7}  worst endpoint")
+    say(f"{'':13} {'':8} {'(reg.)':>7} {'':11} {'':7} {'':5} {'(one)':>7}")
     proposal = {}
     classes = []
     verdict = 0
@@ -656,12 +679,14 @@ def margins(arguments):
                 slack[row["endpoint"]] = number(row["slack"], f"{stage}.tsv")
         if not slack:
             raise DataError(f"{stage}: no endpoint matched")
-        optimism = {name: slack[name] - setup - final[name] for name in slack}
+
+        def margin_of(name):
+            return class_margins.get((stage, endpoint_class(name)), setup)
+
+        optimism = {name: slack[name] - margin_of(name) - final[name] for name in slack}
         worst = max(optimism, key=optimism.get)
         over = sum(value > OPTIMISM_LIMIT for value in optimism.values())
-        needed = max(slack[name] - final[name] for name in slack) - OPTIMISM_LIMIT
-        fitted = max(0, MARGIN_STEP * math.ceil(needed / MARGIN_STEP))
-        proposal[stage] = (fitted, hold)
+        fitted = fit([slack[name] - final[name] for name in slack])
         say(f"{stage:13} {len(slack):8d} {setup:7.0f} {optimism[worst]:11.1f}"
             f" {numpy.mean(list(optimism.values())):7.1f} {over:5d} {fitted:7d}  {worst}")
         if absent or unconstrained or stand_ins:
@@ -669,32 +694,43 @@ def margins(arguments):
                 " original of a clock gate copy")
         if optimism[worst] > OPTIMISM_LIMIT:
             verdict = 1
+        fitted_classes = {}
         for label, _ in ENDPOINT_CLASSES:
             members = [name for name in slack if endpoint_class(name) == label]
+            margin = class_margins.get((stage, label), setup)
             if members:
-                needed = max(slack[name] - final[name] for name in members) - OPTIMISM_LIMIT
-                classes.append((stage, label, len(members), max(optimism[name] for name in members),
-                                max(0, MARGIN_STEP * math.ceil(needed / MARGIN_STEP))))
+                fitted_classes[label] = fit([slack[name] - final[name] for name in members])
+                classes.append((stage, label, len(members), margin, max(optimism[name] for name in members),
+                                fitted_classes[label]))
+            else:
+                classes.append((stage, label, 0, margin, None, None))
+        proposal[stage] = (fitted_classes, hold)
 
-    # Margins that each endpoint class alone would need, for a table with
-    # class margins.
+    # Each class against its own margin, and the margin that it alone would
+    # need.
     say("")
-    say(f"{'stage':13} {'class':13} {'count':>6} {'max optim.':>11} {'fitted':>7}")
-    for stage, label, count, worst_optimism, fitted in classes:
-        say(f"{stage:13} {label:13} {count:6d} {worst_optimism:11.1f} {fitted:7d}")
+    say(f"{'stage':13} {'class':13} {'count':>6} {'margin':>7} {'max optim.':>11} {'fitted':>7}")
+    for stage, label, count, margin, worst_optimism, fitted in classes:
+        if count:
+            say(f"{stage:13} {label.replace('_', ' '):13} {count:6d} {margin:7.0f} {worst_optimism:11.1f} {fitted:7d}")
+        else:
+            say(f"{stage:13} {label.replace('_', ' '):13} {count:6d} {margin:7.0f} {'-':>11} {'-':>7}")
 
+    # A proposed table, fitted to this run alone: a class without endpoints
+    # among the worst takes the register fit.
     width = max(len(stage) for stage in proposal)
     table = ["# STAGE MARGINS",
-             "# Slack in ps that each stage must keep beyond zero, so that its report is no",
-             "# more than 20 ps optimistic against routed, extracted slack on the 200 worst",
-             "# endpoints. Setup values are fitted to those endpoints at SS. Hold values",
-             "# are not correlated and stay as they were.",
-             "#",
-             "# Synthesis has ideal clocks, no wires and no scan mux, placement adds wire",
-             "# estimates, the tree adds real skew, and global routing the routed layers.",
+             "# Setup slack in ps that each stage's report must keep beyond zero, so that it",
+             "# is no more than 20 ps optimistic against routed, extracted slack at SS on the",
+             "# 200 worst endpoints, fitted to those endpoints by class. Hold values are not",
+             "# correlated and stay as they were.",
              "set stage_margins {"]
-    for stage, (setup, hold) in proposal.items():
-        table.append(f"    {stage:{width}} {{setup {setup:<3d} hold {hold:g}}}")
+    for stage, (fitted_classes, hold) in proposal.items():
+        register = fitted_classes.get("register", 0)
+        entries = [f"setup {register:<3d}", f"hold {hold:g}"]
+        for label in labels:
+            entries.append(f"{label} {fitted_classes.get(label, register)}")
+        table.append(f"    {stage:{width}} {{{' '.join(entries)}}}")
     table.append("}")
     header = textwrap.wrap(f"Written by scripts/stage_margins.tcl from {arguments.source}.", 78,
                            initial_indent="# ", subsequent_indent="# ")
@@ -728,6 +764,7 @@ def main():
     margin = commands.add_parser("margins")
     margin.add_argument("directory")
     margin.add_argument("--margin", action="append", required=True)
+    margin.add_argument("--class-margin", action="append")
     margin.add_argument("--endpoints", type=int, required=True)
     margin.add_argument("--source", required=True)
     margin.add_argument("--proposal", required=True)

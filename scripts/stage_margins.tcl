@@ -60,6 +60,9 @@ if {![info exists ::env(MARGINS_SESSION)]} {
   set arguments {}
   foreach stage $stages {
     lappend arguments --margin $stage=[dict get $stage_margins $stage setup]:[dict get $stage_margins $stage hold]
+    foreach class {gate_enable memory_input} {
+      lappend arguments --class-margin $stage:$class=[dict get $stage_margins $stage $class]
+    }
   }
   set status [catch {exec $::env(PYTHON_EXE) scripts/fit_tables.py margins $output_dir {*}$arguments \
     --endpoints $endpoint_count --source "$final_db and $final_spef" \
