@@ -325,86 +325,95 @@ table above is kept, and F1's fit is recorded in
 Stage margins
 -------------
 
-Each stage repairs setup and hold to a margin above zero
-(``flow/tech/margins.tcl``), so that its report is no more than 20 ps
-optimistic against routed, extracted slack on the 200 worst endpoints.
-Synthesis has ideal clocks, no wires and no scan mux, placement adds wire
-estimates, the tree adds real skew, and global routing adds the routed layers.
+Each stage's setup report must keep a margin above zero
+(``flow/tech/margins.tcl``), so that it is no more than 20 ps optimistic
+against routed, extracted slack on the 200 worst endpoints at SS. Synthesis
+has ideal clocks, no wires and no scan mux, placement adds wire estimates,
+the tree adds real skew, and global routing adds the routed layers.
 
-.. list-table:: Stage margins, ps
+Since commit f5903dd the table has a margin for each endpoint class. The
+register margin is also the repair margin of the tree and global-route
+stages. Clock-gate enables and memory inputs have margins of their own. The
+enables of the gate copies are one short net before the tree stage makes the
+copies, and the memory write-data inputs take the tree stage's hold buffers
+and detoured routes into the macros' pin edges (runs/f1_margin_causes.rst).
+Where a class margin exceeds the register margin at a repair stage, the
+difference is set as extra setup uncertainty on the memory clock pins during
+repair. A gate's clock pin uncertainty would also reach its registers, so the
+flow stops if a gate-enable margin exceeds the register margin there.
+Synthesis and placement do not repair timing, so their margins only read
+their reports.
+
+The values are the larger of the fits of runs F4 and F6 by class, plus 10 ps.
+F4 and F6 share every stage database up to detailed routing and differ only
+in their ECO, and their fits differed by up to 40 ps.
+
+.. list-table:: Setup margins by class, ps, and the outcome on run F7
    :header-rows: 1
 
    * - stage
-     - setup
+     - registers
+     - gate enables
+     - memory inputs
      - hold
-     - most optimistic, run F1
-     - fitted setup, run F1
-     - most optimistic, run F6
-     - fitted setup, run F6
+     - most optimistic on F7 (class)
+     - F7 fit by class (reg., gate, memory)
    * - synthesis
-     - 120
+     - 370
+     - 555
+     - 525
      - 0
-     - 496.3
-     - 600
-     - 440.3
-     - 545
+     - 124.9 (register)
+     - 475, 540, 510
    * - placement
-     - 60
+     - 80
+     - 370
+     - 315
      - 0
-     - 413.4
-     - 455
-     - 317.1
-     - 360
+     - 71.6 (register)
+     - 135, 340, 355
    * - clock tree
-     - 40
-     - 20
-     - 148.2
-     - 170
-     - 80.7
-     - 105
-   * - global route
-     - 20
-     - 10
-     - 45.9
-     - 50
-     - 29.7
+     - 70
      - 30
-
-Every stage still misses the 20 ps target on run F6 (200 worst endpoints at
-SS), and the fitted margins are not adopted. Split by endpoint class, the
-misses are the clock-gate copy enables and one memory input, while the 182
-register endpoints are close to their margins past synthesis.
-
-.. list-table:: Most optimistic endpoint and fitted setup margin by class, ps, run F6
-   :header-rows: 1
-
-   * - stage
-     - registers (182)
-     - gate enables (17)
-     - memory input (1)
-   * - synthesis
-     - 254.4, 355
-     - 440.3, 545
-     - 415.0, 515
-   * - placement
-     - 27.3, 70
-     - 317.1, 360
-     - 263.8, 305
-   * - clock tree
-     - 24.8, 45
-     - -1.0, 20
-     - 80.7, 105
+     - 115
+     - 20
+     - 87.2 (memory input)
+     - 80, 90, 185
    * - global route
-     - 4.6, 5
-     - -8.0, 0
-     - 29.7, 30
+     - 55
+     - 10
+     - 40
+     - 10
+     - 9.9 (memory input)
+     - 15, 0, 30
 
-The enables of the clock-gate copies only reach the copies once the tree
-stage has made them, so before the tree their enable net is one short net.
-The memory input is ``wd_in[31]`` of ``u_row_buffer.bank[0]``. Margins sized
-for these few paths would make every stage repair hundreds of picoseconds
-that routing never asks for. A later block should give the gate enables and
-the memory inputs margins of their own, or an estimate that sees the copies
-and the tree stage's hold buffers, and raise the register margins to 70 ps at
-placement and 45 ps at the clock tree. F1's fitted table is recorded in
-``runs/tables/margins_f1.tcl``.
+Read against F4's and F6's stage tables, this table left at most 10.0 ps of
+optimism. On F7, the first run made with it, global route meets the target
+and the other three stages miss it. The repair margins lifted final setup
+slack from +8.5 ps (F6) to +36.2 ps, so the ECO found no setup miss, and the
+200 worst endpoints are now the ones whose slack fell most after each stage,
+not the ones that the ECO repaired to near zero as on F4 and F6:
+
+- At synthesis, ``quarter_beats`` and ``quarter_block_rows`` read 541.6 ps of
+  slack and end at 46.8 to 55 ps. Their path from ``beat_first_reg`` gains
+  five buffers on high-fanout nets after synthesis, and sees 37 ps of launch
+  and capture skew.
+- At placement, ``u_classifier.lanes[5].u_lane.product_sum[10]_reg`` is
+  captured behind a clock-gate copy 50 ps earlier than its launch register is
+  clocked, a skew that placement's ideal clocks cannot see.
+- At the clock tree and at placement, the write-data inputs ``wd_in[17]``
+  and ``wd_in[6]`` of row-buffer banks 0 and 1 end 30 to 87 ps below their
+  class margin. The ``wd_in[17]`` net is driven by a wire buffer that the
+  global-route repair placed east of banks 4 and 5 (x = 196 um), while its
+  loads are bank 3's pins (x = 154 um) and a buffer above bank 2 (x = 131 um).
+  Routed, it carries 50 fF, and the next buffer sees 620 ps of slew. Three
+  more write-data nets of bank 3 are built the same way.
+- At the clock tree, the enables of the four copies of gate ``_126488_``
+  pass two wire buffers that the tree stage cannot see.
+
+A margin fitted to one set of worst endpoints does not carry to another, so
+the remaining misses need estimates that see the cause: the tree's skew at
+placement (a planned latency at the gate and memory clock pins), the enable
+chains of the gate copies, and the wire-buffer placement of the write-data
+nets at global route. F7's proposed table is in
+``runs/tables/margins_f7.tcl``.

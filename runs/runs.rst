@@ -207,6 +207,15 @@ Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
      - 0
      - 1 spacing marker (sign-off routing)
      - insertion 322.2 ps, skew 53.1 ps at SS after the ECO; sign-off OPEN on routing alone (1 M6 spacing marker between two trunk nets)
+   * - F7
+     - 81549ae (flow f5903dd)
+     - whole flow from a clean build folder, ECO, GDS, sign-off
+     - +36.2
+     - 0
+     - +5.4
+     - 0
+     - 1 spacing marker (sign-off routing)
+     - insertion 312.0 ps, skew 48.6 ps at SS after the ECO; class stage margins; sign-off FAIL on 4 slew pins (electrical), routing open on 1 M7 marker
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -279,3 +288,10 @@ routes again the trunk nets that share an M6 or M7 guide box with a new net
 (runs/f6_trunk_neighbours.rst). The sign-off run left one M6 spacing marker,
 between two trunk nets that the ECO had routed again side by side, against
 four on F4 and F5.
+
+F7 is the whole flow of commit f5903dd from a clean build folder, with a
+setup margin for each endpoint class at every stage
+(runs/f7_class_margins.rst). The higher repair margins lifted setup to
++36.2 ps, and global route now meets its margin target, but the other stages
+still miss it. Four write-data nets of bank 3 end over the slew limit, and
+one M7 marker lies between two root clock nets that the ECO routed again.

@@ -12,50 +12,49 @@ clock.
 
 ![routed layout](runs/final.png)
 
-**The block is not signed off.** The sign-off of run F6 (commit 2998167)
-ended SIGNOFF OPEN with 27 checks passed and routing open on one M6 spacing
-marker between two 0.16 um clock trunk wires that the ECO routed again side
-by side. Slack, electrical, clocks, drc, rtl, gatesim and mutants all pass.
-F6 ran the ECO, the drive swap stage, finish, GDS, the own checks and the
-sign-off on the stage outputs of run F4, the whole flow of commit 3f7a5a1 from
-a clean build folder, whose keys matched through detailed routing
-(runs/f6_trunk_neighbours.rst). Routing has had three different attempts (26,
-4 and 1 markers) and stays in signoff/pending with its best figure, beside the
-two own targets that stay missed, the global-route wire-delay correlation and
-the stage margins.
+**The block is not signed off.** Run F7, the whole flow of commit f5903dd
+from a clean build folder with the ECO stage, ended SIGNOFF FAIL with 26
+checks passed (runs/f7_class_margins.rst). Electrical failed on four load
+pins of bank 3's write-data nets, at up to 620 ps of slew against 320, and
+routing stays open on one M7 spacing marker between two root clock nets that
+the ECO routed again. Slack (+36.2 ps setup at SS, +5.4 ps hold at FF),
+clocks, drc, rtl, gatesim and mutants pass. Routing has had three different
+attempts (26, 4 and 1 markers) and stays in signoff/pending with its best
+figure, beside the two own targets that stay missed, the global-route
+wire-delay correlation and the stage margins.
 
 ## Targets and results
 
-Figures come from run F6 (commit 2998167) and its sign-off, recorded in
-runs/signoff.csv, unless another run is named; F4, F5 and F6 share every stage
-up to detailed routing. F5 is release 1.0 and F6 release 1.1. The runs are recorded in
-runs/runs.rst.
+Figures come from run F7 (commit f5903dd) and its sign-off, recorded in
+runs/signoff.csv, unless another run is named. F5 is release 1.0 and F6
+release 1.1; F4, F5 and F6 share every stage up to detailed routing. The runs
+are recorded in runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F6 sign-off, bench |
-| testbench, 12 runs | all pass | 17 of 17 items | F6 sign-off, bench |
-| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F6 sign-off, gatesim |
-| line and branch coverage | 90% | pass (3 of 3 items) | F6 sign-off, coverage |
-| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% | F6 sign-off, mutants |
+| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F7 sign-off, bench |
+| testbench, 12 runs | all pass | 17 of 17 items | F7 sign-off, bench |
+| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F7 sign-off, gatesim |
+| line and branch coverage | 90% | pass (3 of 3 items) | F7 sign-off, coverage |
+| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% | F7 sign-off, mutants |
 | logic cells | about 50,000 (ceiling 100,000) | 68,033 | F4 synthesis |
-| final netlist against the RTL | proved | proved, no point left | F6 sign-off, rtl |
-| core clock 943 ps, setup at SS | WNS >= 0 | +8.5 ps (42 of 42 slack items pass) | F6 sign-off, slack |
-| hold at FF and TT | >= 0 | +9.4 ps at FF, +17.9 ps at TT | F6 sign-off, slack |
-| slew and capacitance | Liberty and SDC limits | pass, 13 of 13 items (worst 0.3172 ns against 0.32) | F6 sign-off, electrical; drive swap stage |
-| clock-pin slew at TT | at most 60 ps | 55.5 ps (22 of 22 items pass) | F6 sign-off, clocks |
-| core insertion delay | at most 350 ps | 322.2 ps at SS, 254.2 at TT, 215.6 at FF | F6, scripts/check_clock.tcl |
-| core skew | at most 80 ps | 53.1 ps at SS, 49.1 at TT, 46.9 at FF | F6, scripts/check_clock.tcl |
+| final netlist against the RTL | proved | proved, no point left | F7 sign-off, rtl |
+| core clock 943 ps, setup at SS | WNS >= 0 | +36.2 ps (42 of 42 slack items pass) | F7 sign-off, slack |
+| hold at FF and TT | >= 0 | +5.4 ps at FF, +17.0 ps at TT | F7 sign-off, slack |
+| slew and capacitance | Liberty and SDC limits | **fail**: 4 load pins over at every corner, worst wire10587/A 0.62 ns against 0.32 (F6: pass, 13 of 13 items) | F7 sign-off, electrical |
+| clock-pin slew at TT | at most 60 ps | 51.9 ps (22 of 22 items pass) | F7 sign-off, clocks |
+| core insertion delay | at most 350 ps | 312.0 ps at SS, 245.8 at TT, 208.5 at FF | F7, scripts/check_clock.tcl |
+| core skew | at most 80 ps | 48.6 ps at SS, 41.1 at TT, 40.1 at FF | F7, scripts/check_clock.tcl |
 | 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.64% | F4 floorplan |
-| SLVT share | at most 35% | 0.37% (324 of 88,682 instances) | F6, drive swap stage |
-| static IR drop per rail | at most 3% | 2.23% at worst (VSS) | F6 sign-off, ir |
-| DRC | clean | clean on the 107 windows drawn | F6 sign-off, drc |
-| routing | no marker | 1 M6 spacing marker between two trunk wires (F3: 26, F4: 4) | F6 sign-off, routing |
-| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F6 sign-off |
-| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 23.0% (32.3% by latest load); best 35.7%, three attempts | F6 and F1, scripts/correlate_wires.tcl |
-| stage margins | at most 20 ps optimistic | 440.3 ps at synthesis, 317.1 at placement, 80.7 at the clock tree, 29.7 at global route | F6, scripts/stage_margins.tcl |
-| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F6 |
-| four-state after reset | no unknown control output | none unknown | F6 |
+| SLVT share | at most 35% | 1.47% (1,303 of 88,627 instances) | F7, drive swap stage |
+| static IR drop per rail | at most 3% | 2.23% at worst (VSS) | F7 sign-off, ir |
+| DRC | clean | clean on the 107 windows drawn | F7 sign-off, drc |
+| routing | no marker | 1 M7 spacing marker between two root clock nets (F3: 26, F4: 4, F6: 1) | F7 sign-off, routing |
+| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F7 sign-off |
+| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 24.0% (33.1% by latest load); best 35.7%, three attempts | F7 and F1, scripts/correlate_wires.tcl |
+| stage margins | at most 20 ps optimistic | 124.9 ps at synthesis, 71.6 at placement, 87.2 at the clock tree, 9.9 at global route (margins by endpoint class) | F7, scripts/stage_margins.tcl |
+| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F7 |
+| four-state after reset | no unknown control output | none unknown | F7 |
 
 The wire-delay target is missed after three attempts, and stays open with its
 best figure: coupling to neighbouring wires, which a global route cannot see,
@@ -75,8 +74,9 @@ hand-off views of F6 (`make views`, `make views-tables RUN_NAME=F6`) were read
 back by their tools and passed, and doc/integration.rst takes its figures from
 them. Release 1.1 changes the ECO (905ffa2) against 1.0, and has setup at
 +8.5 ps where 1.0 has +2.2 ps. Later commits change CI's placement target
-(aba9a29), the margin summary (d9c9c8d) and the documents, not the released
-layout.
+(aba9a29), the margin summary (d9c9c8d), the stage margins (f5903dd) and the
+documents. F7, the run of f5903dd, is not a release, since its sign-off fails
+on electrical where 1.1 passes, and no views were written from it.
 
 ## Layout of the repository
 
@@ -163,17 +163,29 @@ now shows.
 
 ## Known issues
 
-See signoff/pending for every open item with its figure. The first round of
-the ECO stops twice in its detailed route with DRT-1231 on the scan enable pin
-of a flop whose scan enable net it buffered again, and routes on the third
-attempt, so the stage takes about 110 minutes at 8 threads (F6). Routing the
-trunk nets again beside the ECO's nets added 8.7 ps to the insertion delay of
-F6 in its first round, and the ECO's route of two trunk wires side by side
-left F6's one spacing marker, which the detailed router does not report. repair_design judges a net by its driver's slew, so a long
-net from a weak driver can stay over the limit at a far load; the drive swap
-stage mends such pins without routing. The stage margins are far from their
-target at synthesis and placement, at the clock-gate copy enables and one
-memory input; past synthesis the register endpoints alone miss by less than
-8 ps (runs/f6_trunk_neighbours.rst, runs/f1_margin_causes.rst). Mutant 99 survives with neither a
-test nor a proof, since it only delays records by three or four cycles, which
-the specification does not bound.
+See signoff/pending for every open item with its figure.
+
+- Four write-data nets of row-buffer bank 3 end over the slew limit on F7
+  (383 to 620 ps against 320). The global-route repair placed their wire
+  buffers east of banks 4 and 5 while their loads lie at bank 3's pins and
+  above bank 2, and the routed nets carry more than twice the wire that their
+  span needs. The ECO's repair_design judges them with its own wire estimate
+  and left them. The drive swap stage skips every pin driven by a buffer or
+  an inverter, since its test for clock-tree cells takes any buffer for one.
+- The ECO routes trunk nets again beside the nets that it changes, and a
+  trunk wire so routed beside another one left F6's M6 marker and F7's M7
+  marker, which the detailed router does not report. Routing the trunk nets
+  again added 8.7 ps to F6's insertion delay in its first round. On F4 and
+  F6 the first round of the ECO stopped twice with DRT-1231 on a scan enable
+  pin and routed on the third attempt (110 minutes at 8 threads), while F7's
+  ECO routed each round at once (62 minutes at 12 threads).
+- repair_design judges a net by its driver's slew, so a long net from a weak
+  driver can stay over the limit at a far load; the drive swap stage mends
+  such pins without routing when a flop drives them.
+- The stage margins by endpoint class, fitted to F4 and F6, met the target at
+  global route on F7 but missed it at the other stages, because F7's worst
+  endpoints are different ones: repair buffers and tree skew unseen at
+  synthesis and placement, the write-data nets above, and the enable chains
+  of one gate's copies (runs/f7_class_margins.rst, runs/f1_margin_causes.rst).
+- Mutant 99 survives with neither a test nor a proof, since it only delays
+  records by three or four cycles, which the specification does not bound.
