@@ -404,7 +404,7 @@ not the ones that the ECO repaired to near zero as on F4 and F6:
 - At the clock tree and at placement, the write-data inputs ``wd_in[17]``
   and ``wd_in[6]`` of row-buffer banks 0 and 1 end 30 to 87 ps below their
   class margin. The ``wd_in[17]`` net is driven by a wire buffer that the
-  global-route repair placed east of banks 4 and 5 (x = 196 um), while its
+  tree stage's repair placed east of banks 4 and 5 (x = 196 um), while its
   loads are bank 3's pins (x = 154 um) and a buffer above bank 2 (x = 131 um).
   Routed, it carries 50 fF, and the next buffer sees 620 ps of slew. Three
   more write-data nets of bank 3 are built the same way.

@@ -41,6 +41,9 @@ estimate in the tree stage and OpenRCX extraction after routing.
    * - global route: hold buffers
      - 25
      - 96
+   * - slew misses left at global route (pins, groute_drv.rpt), worst
+     - 14, 370.9 ps
+     - 35, 568.6 ps
    * - detailed route
      - 68 min at 10 threads
      - 57 min at 12 threads, 798,887 um
@@ -95,17 +98,22 @@ power 104.5 mW on the workload. The rtl, equivalence, lvs and the other
 checks passed. The figures are in runs/signoff.csv.
 
 The four slew misses are the A pins of wire buffers on write-data nets of
-row-buffer bank 3 (``wd_in[15]``, ``[17]``, ``[19]`` and ``[34]``). The
-global-route repair placed their drivers east of banks 4 and 5 (x = 197 um),
-while the loads are bank 3's east-facing pins (x = 154 um) and a buffer above
-bank 2 (x = 131 um). Routed, each net carries 38 to 44 fF of wire, more than
-twice what its span needs, and the far buffer sees 383 to 620 ps of slew at
-SS and nearly as much at FF, so the wire's resistance sets it. The ECO's
-repair_design judges nets with its own wire estimate, which does not see
-these routes, and left them. The drive swap stage skips every pin driven by
-a buffer or an inverter, because its test for clock-tree cells takes any
-buffer for one, and a stronger driver would not mend a slew set by the wire
-in any case.
+row-buffer bank 3 (``wd_in[15]``, ``[17]``, ``[19]`` and ``[34]``). The tree
+stage's repair_design placed their drivers by its Steiner estimate east of
+banks 4 and 5 (x = 197 um), while the loads are bank 3's east-facing pins
+(x = 154 um) and a buffer above bank 2 (x = 131 um). The routes detour around
+the macros. Each net carries 38 to 44 fF of wire, more than twice what its
+span needs, and the far buffer sees 383 to 620 ps of slew at SS and nearly as
+much at FF, so the wire's resistance sets it.
+
+The misses were already there at global route. That stage's report lists 35
+pins over the limit after repair (F4: 14), these four worst at 362 to 569 ps
+on the global-route estimate. The stage runs repair_design once, ahead of
+timing repair and its incremental route, and does not stop on the slews it
+leaves. The ECO's repair_design judges nets with its own wire estimate and
+left them too. The drive swap stage skips every pin driven by a buffer or an
+inverter, because its test for clock-tree cells takes any buffer for one, and
+a stronger driver would not mend a slew set by the wire in any case.
 
 The routing marker lies between the root nets of clk_isp and clk_reg at the
 west edge, both under the trunk rule. The ECO routed ``clk_isp_root_clock``
@@ -163,8 +171,10 @@ runs/tables/margins_f7.tcl, written by scripts/stage_margins.tcl.
 Not done
 --------
 
-- The slew misses and the routing marker were not repaired, since a new ECO
-  and its sign-off take about two hours.
+- The slew misses and the routing marker were not repaired, since a new run
+  from global route and its sign-off take about three hours. The slews belong
+  at global route, which should repair again after its incremental route and
+  fail on what remains.
 - ``make views`` was not run on F7. The hand-off views and doc/integration.rst
   stay F6's.
 - The paths were read at the worst endpoint of each cause, not one by one.

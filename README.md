@@ -166,11 +166,13 @@ now shows.
 See signoff/pending for every open item with its figure.
 
 - Four write-data nets of row-buffer bank 3 end over the slew limit on F7
-  (383 to 620 ps against 320). The global-route repair placed their wire
+  (383 to 620 ps against 320). The tree stage's repair_design placed their wire
   buffers east of banks 4 and 5 while their loads lie at bank 3's pins and
   above bank 2, and the routed nets carry more than twice the wire that their
-  span needs. The ECO's repair_design judges them with its own wire estimate
-  and left them. The drive swap stage skips every pin driven by a buffer or
+  span needs. The global-route stage already reports them (35 pins over the
+  limit on F7, 14 on F4) but runs repair_design only once, ahead of its timing
+  repair, and does not stop on what is left. The ECO's repair_design judges
+  them with its own wire estimate and left them too. The drive swap stage skips every pin driven by a buffer or
   an inverter, since its test for clock-tree cells takes any buffer for one.
 - The ECO routes trunk nets again beside the nets that it changes, and a
   trunk wire so routed beside another one left F6's M6 marker and F7's M7
