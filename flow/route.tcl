@@ -71,6 +71,26 @@ if {$step eq "global"} {
   global_route -start_incremental
   detailed_placement -max_displacement {100 60}
   global_route -end_incremental -congestion_report_file [file join $report_dir groute_congestion_timing.rpt]
+
+  # SECOND SLEW PASS
+  # On run F7 the first pass and timing repair left 35 pins over the slew limit
+  # on the routes above, among them write-data loads of bank 3 at 569 ps, which
+  # read 620 ps once routed and extracted. This pass on F7's database left none,
+  # with setup and hold unchanged. Detailed routing starts only without them.
+  estimate_parasitics -global_routing
+  unset_case_analysis $scan_controls
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 $scan_controls
+  global_route -start_incremental
+  detailed_placement -max_displacement {100 60}
+  global_route -end_incremental -congestion_report_file [file join $report_dir groute_congestion_slew.rpt]
+  estimate_parasitics -global_routing
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  if {$slews || $caps} {
+    report_check_types -max_slew -max_capacitance -violators > [file join $report_dir groute_drv.rpt]
+    fail "$slews slew and $caps capacitance misses left at global route, see groute_drv.rpt"
+  }
   check_placement -verbose
   check_clock_cells
   check_slvt_share
