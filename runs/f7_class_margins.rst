@@ -171,10 +171,12 @@ runs/tables/margins_f7.tcl, written by scripts/stage_margins.tcl.
 Not done
 --------
 
-- The slew misses and the routing marker were not repaired, since a new run
-  from global route and its sign-off take about three hours. The slews belong
-  at global route, which should repair again after its incremental route and
-  fail on what remains.
+- The slew misses and the routing marker were not repaired in F7, since a
+  new run from global route and its sign-off take about three hours. Commit
+  fb7fe75 repairs slews a second time at global route, after the timing
+  repair and its incremental route, and stops the stage on any miss left.
+  That pass, run on F7's global-route database, took the 35 misses to none
+  (74 buffers in 40 nets) and left setup and hold at +53.6 and +10.2 ps.
 - ``make views`` was not run on F7. The hand-off views and doc/integration.rst
   stay F6's.
 - The paths were read at the worst endpoint of each cause, not one by one.
