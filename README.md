@@ -110,11 +110,13 @@ repository; `make tech` writes run-time copies into build/.
 
 CI runs the flow through global placement, legalized without repair
 (`make ci-place`), and the floorplan check, `signoff run --early` and the scan
-shift on that database. A dry run of .ci/run at commit aba9a29, on a fresh
-clone with an empty HOME beside one flow run at 8 threads, took 1,740 s:
-global placement 1,098 s of a 1,541 s flow, and the function checks 688 s
-beside it. That is still over the 20 minutes that CI aims at; the
-timing-driven global placement is most of it.
+shift on that database. A dry run of .ci/run at commit f5903dd, on a fresh
+clone with an empty HOME, took 1,840 s (aba9a29: 1,740 s): global placement
+1,143 s of a 1,560 s flow to placement, with the function checks (730 s)
+beside it, and the floorplan check, the early sign-off run and the scan
+shift 280 s after it. For its last minutes it ran
+beside one flow run at 7 threads. That is still over the 20 minutes that CI
+aims at; the timing-driven global placement is most of it.
 
 Stages key on the content of their inputs, save a database in build/flow, and
 restart from the stage that changed. THREADS pins the thread count (default 8).
