@@ -174,9 +174,13 @@ Not done
 - The slew misses and the routing marker were not repaired in F7, since a
   new run from global route and its sign-off take about three hours. Commit
   fb7fe75 repairs slews a second time at global route, after the timing
-  repair and its incremental route, and stops the stage on any miss left.
-  That pass, run on F7's global-route database, took the 35 misses to none
-  (74 buffers in 40 nets) and left setup and hold at +53.6 and +10.2 ps.
+  repair and its incremental route, and stopped the stage on any miss left.
+  That pass, run in a session on F7's global-route database, took the 35
+  misses to none (74 buffers in 40 nets) and left setup and hold at +53.6 and
+  +10.2 ps. In the stage itself (run F8, from F7's tree stage) it left 2
+  misses, place8217/A at 397 ps and place8177/A at 368 ps, and F8 stopped.
+  Commit 9790745 repeats the pass up to three times and leaves the rest to
+  the ECO.
 - ``make views`` was not run on F7. The hand-off views and doc/integration.rst
   stay F6's.
 - The paths were read at the worst endpoint of each cause, not one by one.

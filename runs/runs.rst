@@ -216,6 +216,15 @@ Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
      - 0
      - 1 spacing marker (sign-off routing)
      - insertion 312.0 ps, skew 48.6 ps at SS after the ECO; class stage margins; sign-off FAIL on 4 slew pins (electrical), routing open on 1 M7 marker
+   * - F8
+     - 81549ae (flow fb7fe75)
+     - global route, from F7's stage outputs to the clock tree
+     - stopped
+     - 
+     - 
+     - 
+     - 
+     - a second slew pass after timing repair left 2 of 35 slew misses (397 and 368 ps), and the stage stopped on them
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -295,3 +304,7 @@ setup margin for each endpoint class at every stage
 +36.2 ps, and global route now meets its margin target, but the other stages
 still miss it. Four write-data nets of bank 3 end over the slew limit, and
 one M7 marker lies between two root clock nets that the ECO routed again.
+
+F8 is commit fb7fe75 from F7's stage outputs to the clock tree, whose keys
+matched. Its global-route stage repaired slews a second time after the
+timing repair, which left 2 of F7's 35 misses, and stopped on them.

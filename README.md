@@ -75,7 +75,7 @@ back by their tools and passed, and doc/integration.rst takes its figures from
 them. Release 1.1 changes the ECO (905ffa2) against 1.0, and has setup at
 +8.5 ps where 1.0 has +2.2 ps. Later commits change CI's placement target
 (aba9a29), the margin summary (d9c9c8d), the stage margins (f5903dd), the
-second slew pass at global route (fb7fe75) and the documents. F7, the run of f5903dd, is not a release, since its sign-off fails
+slew passes at global route (fb7fe75, 9790745) and the documents. F7, the run of f5903dd, is not a release, since its sign-off fails
 on electrical where 1.1 passes, and no views were written from it.
 
 ## Layout of the repository
@@ -174,11 +174,14 @@ See signoff/pending for every open item with its figure.
   span needs. The global-route stage already reports them (35 pins over the
   limit on F7, 14 on F4) but runs repair_design only once, ahead of its timing
   repair, and does not stop on what is left. The ECO's repair_design judges
-  them with its own wire estimate and left them too. Commit fb7fe75 adds a
-  second slew pass at global route, after the timing repair and its
-  incremental route, and stops the stage on any miss left. On F7's
-  global-route database that pass left no miss, with setup and hold
-  unchanged, but no run of it has reached sign-off yet. The drive swap stage skips every pin driven by a buffer or
+  them with its own wire estimate and left them too. Commits fb7fe75 and
+  9790745 repair slews again at global route, after the timing repair and
+  its incremental route. In a session on F7's global-route database one such
+  pass left no miss, with setup and hold unchanged, but in the stage itself
+  (run F8) it left 2 of the 35 (397 and 368 ps), and F8 stopped there, as
+  fb7fe75 stopped the stage on any miss. Commit 9790745 repeats the pass up
+  to three times and leaves what remains to the ECO. No run of it has
+  reached sign-off yet. The drive swap stage skips every pin driven by a buffer or
   an inverter, since its test for clock-tree cells takes any buffer for one.
 - The ECO routes trunk nets again beside the nets that it changes, and a
   trunk wire so routed beside another one left F6's M6 marker and F7's M7
