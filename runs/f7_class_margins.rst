@@ -180,7 +180,9 @@ Not done
   +10.2 ps. In the stage itself (run F8, from F7's tree stage) it left 2
   misses, place8217/A at 397 ps and place8177/A at 368 ps, and F8 stopped.
   Commit 9790745 repeats the pass up to three times and leaves the rest to
-  the ECO.
+  the ECO. On run F9 (9790745, from F7's tree stage) two passes repaired 40
+  and then 12 nets and left no miss at global route, with setup and hold at
+  +53.6 and +10.2 ps. F9 has not reached sign-off.
 - ``make views`` was not run on F7. The hand-off views and doc/integration.rst
   stay F6's.
 - The paths were read at the worst endpoint of each cause, not one by one.

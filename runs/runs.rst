@@ -225,6 +225,15 @@ Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
      - 
      - 
      - a second slew pass after timing repair left 2 of 35 slew misses (397 and 368 ps), and the stage stopped on them
+   * - F9
+     - 81549ae (flow 9790745)
+     - global route, from F7's stage outputs to the clock tree
+     - +53.6
+     - 0
+     - +10.2
+     - 0
+     - 
+     - two slew passes after timing repair (40, then 12 nets) left no slew or capacitance miss; not yet routed in detail
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -307,4 +316,6 @@ one M7 marker lies between two root clock nets that the ECO routed again.
 
 F8 is commit fb7fe75 from F7's stage outputs to the clock tree, whose keys
 matched. Its global-route stage repaired slews a second time after the
-timing repair, which left 2 of F7's 35 misses, and stopped on them.
+timing repair, which left 2 of F7's 35 misses, and stopped on them. F9 is commit 9790745 from the same
+stage outputs. Its global-route stage repeats the slew pass, and two passes
+left no miss.

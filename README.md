@@ -180,8 +180,10 @@ See signoff/pending for every open item with its figure.
   pass left no miss, with setup and hold unchanged, but in the stage itself
   (run F8) it left 2 of the 35 (397 and 368 ps), and F8 stopped there, as
   fb7fe75 stopped the stage on any miss. Commit 9790745 repeats the pass up
-  to three times and leaves what remains to the ECO. No run of it has
-  reached sign-off yet. The drive swap stage skips every pin driven by a buffer or
+  to three times and leaves what remains to the ECO. On run F9 (9790745,
+  from F7's tree stage) two passes left no miss at global route (40 and then
+  12 nets repaired), with setup and hold at +53.6 and +10.2 ps. No run of it
+  has reached sign-off yet. The drive swap stage skips every pin driven by a buffer or
   an inverter, since its test for clock-tree cells takes any buffer for one.
 - The ECO routes trunk nets again beside the nets that it changes, and a
   trunk wire so routed beside another one left F6's M6 marker and F7's M7
