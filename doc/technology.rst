@@ -412,8 +412,76 @@ not the ones that the ECO repaired to near zero as on F4 and F6:
   pass two wire buffers that the tree stage cannot see.
 
 A margin fitted to one set of worst endpoints does not carry to another, so
-the remaining misses need estimates that see the cause: the tree's skew at
-placement (a planned latency at the gate and memory clock pins), the enable
-chains of the gate copies, and the wire-buffer placement of the write-data
-nets at global route. F7's proposed table is in
-``runs/tables/margins_f7.tcl``.
+the remaining misses need estimates that see the cause. F7's proposed table
+is in ``runs/tables/margins_f7.tcl``.
+
+Reading each stage
+~~~~~~~~~~~~~~~~~~
+
+Since the third attempt, ``scripts/stage_margins.tcl`` reads each stage with
+an estimate of what its database cannot show yet. The table's values stay
+those above; what changed is the slack that they are subtracted from.
+
+- Synthesis and placement: the tree's planned sink window as extra setup
+  uncertainty on every clock. The plan builds the tree to 290 ps at SS with
+  every sink within 40 ps of it, 80 ps in all, which is also the skew limit
+  (Foehn-ROI plan, Clock tree, Latency budget). The clocks' own 28 ps are
+  measured at each clock's worst endpoint, which must then lose exactly the
+  80 ps.
+- Synthesis: a wire load by load count on every net of the synthesized
+  netlist (``scripts/wire_load.tcl``), the median wire capacitance that the
+  placement estimate gave the nets of each load count on run F7 (0.10 fF at
+  one load, 1.0 fF at three, 3.1 fF at ten, 9.5 fF at 26), and above 26 loads
+  a straight line. ``scripts/net_wire_caps.tcl`` writes the nets' table and
+  ``scripts/fit_tables.py wire-load`` fits it.
+- Tree stage: the global routes that the global-route stage starts from, made
+  as ``flow/route.tcl`` makes them (trunk layers for nets that clock no
+  register, 0.25 layer adjustment, pin access, 100 congestion iterations),
+  with ``estimate_parasitics -global_routing``. The tree stage itself still
+  repairs on the placement estimate, to the register margin.
+
+Read this way on F7's own stage databases and routed slack, synthesis,
+placement and global route meet the target, and the tree stage misses it on
+the write-data input ``wd_in[17]`` of bank 1 (runs/f7_stage_estimates.rst).
+That input's net is the one whose wire buffers F7 left at 620 ps of slew, and
+the slew passes at global route (commit 9790745) rebuild it after the tree
+stage, so F7's routed slack on it is not the flow's any more.
+
+.. list-table:: Most optimistic endpoint on F7, ps, by reading
+   :header-rows: 1
+
+   * - stage
+     - as before
+     - planned skew only
+     - planned skew and wire load (median)
+     - read on global routes
+   * - synthesis
+     - 124.9
+     - 44.9
+     - -88.8
+     -
+   * - placement
+     - 71.6
+     - -8.4
+     -
+     -
+   * - clock tree
+     - 87.2
+     -
+     -
+     - 40.8
+   * - global route
+     - 9.9
+     -
+     -
+     -
+
+Each reading makes its stage more pessimistic on most endpoints as well. At
+synthesis, the spread of stage slack less routed slack over the 200 endpoints
+grew from a standard deviation of 125 ps to 160 ps with the wire load, and to
+218 ps with a mean wire load in its place: synthesized cells are sized for no
+wire, and placement's repair upsizes them, so a wire load slows the many short
+arithmetic paths more than the few die-wide control nets that it is meant for.
+The table's values were fitted to the old reading and are not fitted again,
+which would change every stage's inputs; the proposal that
+``make margins`` writes gives the fit under the new reading.

@@ -10,8 +10,11 @@ source flow/tech/clock_cells.tcl
 # over the limit at SS, _112283_/C1 at 323.8 ps against 320 ps, 42 um from
 # its driver, the QN of a scan flop (SDFHx1, which has no stronger size):
 # repair_design had judged the net by its driver's own slew of 300 ps.
-# Clock-tree cells are never swapped, and the stage fails when a swap leaves
-# setup or hold worse than it found them.
+# Clock-tree cells, the buffers and inverters on a clock network, are never
+# swapped, and the stage fails when a swap leaves setup or hold worse than it
+# found them. A buffer off the clock network is swapped like any other driver:
+# on run F7 the stage took the wire buffers ahead of four write-data pins of
+# bank 3 (up to 620 ps against 320) for tree cells and left them.
 
 set ::clock_tree_built 1
 read_stage eco
@@ -74,8 +77,8 @@ foreach {name slew limit} $misses {
   set cell [get_cells -of_objects $driver]
   set inst [sta::sta_to_db_inst $cell]
   set master [[$inst getMaster] getName]
-  if {[is_tree_cell $inst]} {
-    puts "$name: driven by the tree cell [$inst getName], left as it is"
+  if {[is_tree_cell $inst] && [sta::is_clock $driver]} {
+    puts "$name: driven by the clock-tree cell [$inst getName], left as it is"
     continue
   }
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master whole stem flavour]} {

@@ -748,6 +748,66 @@ def margins(arguments):
     return verdict
 
 
+WIRE_LOAD_NETS = 20       # least nets of one load count that get a table entry of their own
+
+
+def wire_load(arguments):
+    """A wire load by load count, fitted to the wire capacitance that the
+    placement estimate gives each net: the median of each load count from one
+    up to the first count with fewer than WIRE_LOAD_NETS nets, and above it a
+    straight line fitted to every net with more loads. The median is the
+    typical net: the mean of the nets with one load is seven times it, set by
+    the few long ones, and read on run F7's synthesized netlist it made the
+    stage's slack pessimistic by 177 ps at the median endpoint."""
+    _, rows = read_table(arguments.table, ["net", "loads", "wire_ff"])
+    by_loads = {}
+    for row in rows:
+        loads = number(row["loads"], arguments.table)
+        capacitance = number(row["wire_ff"], arguments.table)
+        if loads < 1 or loads != int(loads) or capacitance < 0:
+            raise DataError(f"{arguments.table}: net {row['net']} has {row['loads']} loads and {row['wire_ff']} fF")
+        by_loads.setdefault(int(loads), []).append(capacitance)
+    table = []
+    count = 1
+    while len(by_loads.get(count, [])) >= WIRE_LOAD_NETS:
+        table.append((count, float(numpy.median(by_loads[count]))))
+        count += 1
+    if len(table) < 2:
+        raise DataError(f"{arguments.table}: fewer than {WIRE_LOAD_NETS} nets with one or two loads")
+    last = table[-1][0]
+    above = [(loads, capacitance) for loads, values in by_loads.items() if loads > last for capacitance in values]
+    if len(above) < WIRE_LOAD_NETS:
+        raise DataError(f"{arguments.table}: {len(above)} nets above {last} loads, {WIRE_LOAD_NETS} needed for the line")
+    slope, intercept = numpy.polyfit([loads for loads, _ in above], [capacitance for _, capacitance in above], 1)
+    slope = max(float(slope), 0.0)
+    # The line starts at the table's last entry, so that the load never drops
+    # where the table ends.
+    start = max(table[-1][1], float(intercept) + slope * last)
+    nets = sum(len(values) for values in by_loads.values())
+    lines = textwrap.wrap(f"Written by scripts/fit_tables.py wire-load from {arguments.source}"
+                          f" ({nets} nets); not to be edited by hand.", 78,
+                          initial_indent="# ", subsequent_indent="# ")
+    lines += ["#",
+              "# WIRE LOAD BY LOAD COUNT",
+              "# Median wire capacitance in fF of the nets with each load count, as the",
+              "# placement estimate gives it at SS, and above the table a line fitted to",
+              f"# the {len(above)} nets with more than {last} loads, starting from the last entry.",
+              "#",
+              "#   loads  wire fF    nets"]
+    for loads, capacitance in table:
+        lines.append(f"#   {loads:5d}  {capacitance:7.3f}  {len(by_loads[loads]):6d}")
+    lines.append("set wire_load_table {")
+    for loads, capacitance in table:
+        lines.append(f"    {loads:3d} {capacitance:7.3f}")
+    lines += ["}",
+              f"set wire_load_last {start:.3f}",
+              f"set wire_load_slope {slope:.4f}"]
+    Path(arguments.output).write_text("\n".join(lines) + "\n")
+    print(f"wire load: {len(table)} load counts, then {start:.3f} fF + {slope:.4f} fF a load above {last},"
+          f" from {nets} nets; table in {arguments.output}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -768,9 +828,14 @@ def main():
     margin.add_argument("--endpoints", type=int, required=True)
     margin.add_argument("--source", required=True)
     margin.add_argument("--proposal", required=True)
+    load = commands.add_parser("wire-load")
+    load.add_argument("table")
+    load.add_argument("--source", required=True)
+    load.add_argument("--output", required=True)
     arguments = parser.parse_args()
     try:
-        return wires(arguments) if arguments.command == "wires" else margins(arguments)
+        command = {"wires": wires, "margins": margins, "wire-load": wire_load}[arguments.command]
+        return command(arguments)
     except DataError as error:
         print(f"fit_tables: {error}", file=sys.stderr)
         return 2

@@ -25,6 +25,30 @@ set final_spef [setting FINAL_SPEF [file join $flow_dir final.spef]]
 set endpoint_count 200
 set stages {synthesis placement clock_tree global_route}
 
+# WHAT EACH STAGE IS READ WITH
+# Each stage is read with an estimate of what its database cannot show yet.
+# Runs F1 to F6 had one margin a stage and run F7 a margin by endpoint class,
+# and on F7 the endpoints that stayed optimistic lost their slack to the tree's
+# skew, to wires that synthesis does not have, and to long routes that the tree
+# stage's placement estimate makes short:
+#  - Before the tree the clocks are ideal, and placement was 71.6 ps optimistic
+#    on product_sum[10], behind a clock-gate copy that the tree gave 50 ps of
+#    skew. Synthesis and placement are read with the tree's planned sink window
+#    as extra setup uncertainty: every sink within 40 ps of the 290 ps target,
+#    80 ps in all (the Foehn-ROI plan, Clock tree, Latency budget), which is
+#    also the skew limit.
+#  - Synthesis has no wires, and it was 124.9 ps optimistic on counters whose
+#    nets placement spread and buffered (quarter_beats). Each net of the
+#    synthesized netlist carries the median wire capacitance that placement
+#    gave the nets of its load count (scripts/wire_load.tcl).
+#  - The tree stage estimates wires as placement does, and it was 87.2 and
+#    78.2 ps optimistic on a write-data net and the enables of clock-gate
+#    copies, whose global routes had two to three times the wire delay of that
+#    estimate. The tree stage is read on the global routes that the
+#    global-route stage starts from, made as flow/route.tcl makes them.
+set planned_skew 80
+set wire_load_file scripts/wire_load.tcl
+
 # SESSIONS
 # Each database is read in a session of its own, which this script starts.
 proc run_session {session} {
@@ -92,9 +116,81 @@ proc load_database {database} {
   read_constraints
 }
 
+# The clocks' own setup uncertainty is measured at the worst endpoint that
+# each captures, as the slack that an uncertainty of zero gives back, and each
+# such endpoint is read again to show that it lost exactly the planned skew.
+proc add_planned_skew {} {
+  set added 0
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$name ni [sta::path_group_names]} continue
+    set path [find_timing_paths -path_delay max -corner ss -path_group [list $name] -group_path_count 1]
+    if {$path eq {}} continue
+    set pin [get_property $path endpoint]
+    set before [get_property $pin slack_max]
+    set_clock_uncertainty -setup 0 $clock
+    set uncertainty [expr {[get_property $pin slack_max] - $before}]
+    set_clock_uncertainty -setup [expr {$uncertainty + $::planned_skew}] $clock
+    set lost [expr {$before - [get_property $pin slack_max]}]
+    if {abs($lost - $::planned_skew) > 0.01} {
+      fail "planned skew: [get_full_name $pin] lost $lost ps of slack, not $::planned_skew"
+    }
+    puts [format "planned skew: %s at %.1f ps setup uncertainty (%.1f ps + %d ps)" \
+      $name [expr {$uncertainty + $::planned_skew}] $uncertainty $::planned_skew]
+    incr added
+  }
+  if {$added == 0} {
+    fail "planned skew: no clock captures a constrained path"
+  }
+}
+
+# Wire capacitance by load count from scripts/wire_load.tcl on every net of
+# the netlist that has loads, and above the table a straight line.
+proc apply_wire_load {} {
+  if {![file exists $::wire_load_file]} {
+    fail "$::wire_load_file does not exist"
+  }
+  uplevel #0 [list source $::wire_load_file]
+  set last 0
+  foreach {loads capacitance} $::wire_load_table {
+    dict set table $loads $capacitance
+    set last $loads
+  }
+  set scene [sta::find_scene ss]
+  set counts {loaded 0 "without loads" 0}
+  set total 0.0
+  foreach net [get_nets *] {
+    set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
+    if {$loads == 0} {
+      dict incr counts "without loads"
+      continue
+    }
+    if {[dict exists $table $loads]} {
+      set capacitance [dict get $table $loads]
+    } else {
+      set capacitance [expr {$::wire_load_last + $::wire_load_slope * ($loads - $last)}]
+    }
+    set_load $capacitance $net
+    set total [expr {$total + $capacitance}]
+    dict incr counts loaded
+    set probe [list $net $capacitance]
+  }
+  if {[dict get $counts loaded] == 0} {
+    fail "wire load: no net with loads"
+  }
+  lassign $probe net capacitance
+  set read [expr {[$net wire_capacitance $scene max] * 1e15}]
+  if {abs($read - $capacitance) > 1e-3} {
+    fail "wire load: [get_full_name $net] reads $read fF, not $capacitance"
+  }
+  puts [format "wire load: %s nets, %.0f fF of wire in all" \
+    [join [lmap {key value} $counts {format "%s %d" $key $value}] {, }] $total]
+}
+
 switch $session {
   synthesis {
-    # Ideal clocks and no wires, as the synthesis report has them.
+    # Ideal clocks as the synthesis report has them, with the planned skew and
+    # the wire load above.
     if {[file extension $synthesis_netlist] eq ".odb"} {
       read_db $synthesis_netlist
       read_libraries
@@ -107,16 +203,24 @@ switch $session {
       link_design foehn_roi
     }
     read_constraints
+    apply_wire_load
+    add_planned_skew
   }
   placement {
     load_database $place_db
     estimate_parasitics -placement
+    add_planned_skew
   }
   clock_tree {
-    # As cts.tcl estimates, with the trunk layers for nets that clock no register.
+    # The global routes that flow/route.tcl starts from: the trunk layers for
+    # nets that clock no register, the same layer adjustment, pin access and
+    # congestion iterations.
     load_database $cts_db
-    set_wire_rc -clock -layers $clock_trunk_layers
-    estimate_parasitics -placement
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock [join $clock_trunk_layers -]
+    set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+    pin_access
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
   }
   global_route {
     load_database $groute_db
