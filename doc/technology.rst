@@ -485,3 +485,9 @@ arithmetic paths more than the few die-wide control nets that it is meant for.
 The table's values were fitted to the old reading and are not fitted again,
 which would change every stage's inputs; the proposal that
 ``make margins`` writes gives the fit under the new reading.
+
+On runs F9 and F10, whose global route repeats its slew passes, the tree stage
+meets the target too, and so does every stage (F10: -94.9, -48.9, -26.8 and
+9.3 ps at synthesis, placement, the tree stage and global route). The
+write-data input ``wd_in[17]`` of bank 1 is no longer among the 200 worst
+endpoints. F10's proposal is in ``runs/tables/margins_f10.tcl``.

@@ -226,14 +226,23 @@ Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
      - 
      - a second slew pass after timing repair left 2 of 35 slew misses (397 and 368 ps), and the stage stopped on them
    * - F9
-     - 81549ae (flow 9790745)
-     - global route, from F7's stage outputs to the clock tree
-     - +53.6
+     - 81549ae (flow 9790745, f3421ee from the drive swap on)
+     - global route to sign-off, from F7's stage outputs to the clock tree
+     - +38.9
      - 0
-     - +10.2
+     - +4.5
      - 0
-     - 
-     - two slew passes after timing repair (40, then 12 nets) left no slew or capacitance miss; not yet routed in detail
+     - 1 spacing marker (sign-off routing)
+     - two slew passes at global route (40, then 12 nets) left no miss, nor did the ECO; insertion 307.9 ps, skew 44.3 ps at SS; sign-off OPEN on routing alone (1 M7 marker, as F7); stage margins met with the new readings
+   * - F10
+     - 81549ae (flow 85ae639, f3421ee from the drive swap on)
+     - whole flow from an empty build folder, ECO, GDS, sign-off
+     - +38.9
+     - 0
+     - +4.5
+     - 0
+     - 1 spacing marker (sign-off routing)
+     - every stage built in this run; insertion 307.9 ps, skew 44.3 ps at SS; electrical passes; sign-off OPEN on routing alone (1 M7 marker, as F7 and F9); stage margins met (-94.9, -48.9, -26.8, 9.3 ps)
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -319,3 +328,10 @@ matched. Its global-route stage repaired slews a second time after the
 timing repair, which left 2 of F7's 35 misses, and stopped on them. F9 is commit 9790745 from the same
 stage outputs. Its global-route stage repeats the slew pass, and two passes
 left no miss.
+
+F9 went on from its global route to sign-off, with the stage readings and
+drive swap of commit f3421ee from the drive swap stage on. F10 is the whole
+flow from an empty build folder (runs/f10_whole_signoff.rst). Both passed
+every sign-off check but routing, which stays open on F7's M7 marker, and
+both met the stage-margin target with the readings of
+runs/f7_stage_estimates.rst.

@@ -12,49 +12,47 @@ clock.
 
 ![routed layout](runs/final.png)
 
-**The block is not signed off.** Run F7, the whole flow of commit f5903dd
-from a clean build folder with the ECO stage, ended SIGNOFF FAIL with 26
-checks passed (runs/f7_class_margins.rst). Electrical failed on four load
-pins of bank 3's write-data nets, at up to 620 ps of slew against 320, and
-routing stays open on one M7 spacing marker between two root clock nets that
-the ECO routed again. Slack (+36.2 ps setup at SS, +5.4 ps hold at FF),
-clocks, drc, rtl, gatesim and mutants pass. Routing has had three different
-attempts (26, 4 and 1 markers) and stays in signoff/pending with its best
-figure, beside the two own targets that stay missed, the global-route
-wire-delay correlation and the stage margins.
+**The block is not signed off.** Run F10, the whole flow from an empty build
+folder with the ECO stage (runs/f10_whole_signoff.rst), ended SIGNOFF OPEN with 27 checks
+passed and none failed. Routing stays open on one M7 spacing marker between
+the root nets of clk_isp and clk_reg, which the ECO routed again. It has had
+three different attempts (26, 4 and 1 markers) and stays in signoff/pending
+with its best figure, as does the own target for the global-route wire-delay
+correlation. Every other own check passes, the stage margins among them.
 
 ## Targets and results
 
-Figures come from run F7 (commit f5903dd) and its sign-off, recorded in
-runs/signoff.csv, unless another run is named. F5 is release 1.0 and F6
-release 1.1; F4, F5 and F6 share every stage up to detailed routing. The runs
-are recorded in runs/runs.rst.
+Figures come from run F10 and its sign-off, recorded in runs/signoff.csv,
+unless another run is named. F10 built every stage; its flow inputs up to
+detailed routing are those of commit 85ae639, and the drive swap stage,
+finish, GDS, sign-off and own checks ran at commit f3421ee. F5 is release 1.0
+and F6 release 1.1. The runs are recorded in runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F7 sign-off, bench |
-| testbench, 12 runs | all pass | 17 of 17 items | F7 sign-off, bench |
-| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F7 sign-off, gatesim |
-| line and branch coverage | 90% | pass (3 of 3 items) | F7 sign-off, coverage |
-| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% | F7 sign-off, mutants |
+| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F10 sign-off, bench |
+| testbench, 12 runs | all pass | 17 of 17 items | F10 sign-off, bench |
+| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F10 sign-off, gatesim |
+| line and branch coverage | 90% | pass (3 of 3 items) | F10 sign-off, coverage |
+| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% | F10 sign-off, mutants |
 | logic cells | about 50,000 (ceiling 100,000) | 68,033 | F4 synthesis |
-| final netlist against the RTL | proved | proved, no point left | F7 sign-off, rtl |
-| core clock 943 ps, setup at SS | WNS >= 0 | +36.2 ps (42 of 42 slack items pass) | F7 sign-off, slack |
-| hold at FF and TT | >= 0 | +5.4 ps at FF, +17.0 ps at TT | F7 sign-off, slack |
-| slew and capacitance | Liberty and SDC limits | **fail**: 4 load pins over at every corner, worst wire10587/A 0.62 ns against 0.32 (F6: pass, 13 of 13 items) | F7 sign-off, electrical |
-| clock-pin slew at TT | at most 60 ps | 51.9 ps (22 of 22 items pass) | F7 sign-off, clocks |
-| core insertion delay | at most 350 ps | 312.0 ps at SS, 245.8 at TT, 208.5 at FF | F7, scripts/check_clock.tcl |
-| core skew | at most 80 ps | 48.6 ps at SS, 41.1 at TT, 40.1 at FF | F7, scripts/check_clock.tcl |
+| final netlist against the RTL | proved | proved, no point left | F10 sign-off, rtl |
+| core clock 943 ps, setup at SS | WNS >= 0 | +38.9 ps (42 of 42 slack items pass) | F10 sign-off, slack |
+| hold at FF and TT | >= 0 | +4.5 ps at FF, +15.3 ps at TT | F10 sign-off, slack |
+| slew and capacitance | Liberty and SDC limits | pass (13 of 13 items), worst slew 312.9 ps against 320 at SS | F10 sign-off, electrical |
+| clock-pin slew at TT | at most 60 ps | 51.0 ps (22 of 22 items pass) | F10 sign-off, clocks |
+| core insertion delay | at most 350 ps | 307.9 ps at SS, 242.0 at TT, 204.9 at FF | F10, scripts/check_clock.tcl |
+| core skew | at most 80 ps | 44.3 ps at SS, 37.2 at TT, 36.4 at FF | F10, scripts/check_clock.tcl |
 | 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.64% | F4 floorplan |
-| SLVT share | at most 35% | 1.47% (1,303 of 88,627 instances) | F7, drive swap stage |
-| static IR drop per rail | at most 3% | 2.23% at worst (VSS) | F7 sign-off, ir |
-| DRC | clean | clean on the 107 windows drawn | F7 sign-off, drc |
-| routing | no marker | 1 M7 spacing marker between two root clock nets (F3: 26, F4: 4, F6: 1) | F7 sign-off, routing |
-| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F7 sign-off |
-| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 24.0% (33.1% by latest load); best 35.7%, three attempts | F7 and F1, scripts/correlate_wires.tcl |
-| stage margins | at most 20 ps optimistic | 124.9 ps at synthesis, 71.6 at placement, 87.2 at the clock tree, 9.9 at global route (margins by endpoint class) | F7, scripts/stage_margins.tcl |
-| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F7 |
-| four-state after reset | no unknown control output | none unknown | F7 |
+| SLVT share | at most 35% | 1.47% (1,303 of 88,687 instances) | F10, drive swap stage |
+| static IR drop per rail | at most 3% | 2.23% at worst (VSS) | F10 sign-off, ir |
+| DRC | clean | clean on the 107 windows drawn | F10 sign-off, drc |
+| routing | no marker | 1 M7 spacing marker between two root clock nets (F3: 26, F4: 4, F6: 1, F7 and F9: 1) | F10 sign-off, routing |
+| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F10 sign-off |
+| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 23.0% (32.3% by latest load); best 35.7%, three attempts | F10 and F1, scripts/correlate_wires.tcl |
+| stage margins | at most 20 ps optimistic | met: -94.9, -48.9, -26.8 and 9.3 ps at synthesis, placement, clock tree and global route (the most optimistic endpoint of each) | F10, scripts/stage_margins.tcl |
+| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F10 |
+| four-state after reset | no unknown control output | none unknown | F10 |
 
 The wire-delay target is missed after three attempts, and stays open with its
 best figure: coupling to neighbouring wires, which a global route cannot see,
@@ -68,15 +66,17 @@ alone brings only 70.1% of the nets within 10%.
 | 1.0 | add46dc | F5 (`make signoff SIGNOFF_ARGS=--record THREADS=10` on F4's stage outputs) | `signoff run signoff/foehn_roi.toml --release`: SIGNOFF FAIL, 28 checks passed (record 18 of 18 figures against runs/signoff.csv), routing failed on the four M6 spacing markers |
 | 1.1 | 2998167 | F6 (`make signoff SIGNOFF_ARGS=--record THREADS=8` on F4's stage outputs to detailed routing) | `signoff run signoff/foehn_roi.toml --release -j 6`: SIGNOFF FAIL, 28 checks passed (record 18 of 18), routing failed on one M6 spacing marker |
 
-Neither release is signed off. The open items of 1.1 are the routing marker,
+Neither release is signed off. The open items of 1.1 were the routing marker,
 the wire-delay correlation and the stage margins in signoff/pending. The
 hand-off views of F6 (`make views`, `make views-tables RUN_NAME=F6`) were read
 back by their tools and passed, and doc/integration.rst takes its figures from
 them. Release 1.1 changes the ECO (905ffa2) against 1.0, and has setup at
 +8.5 ps where 1.0 has +2.2 ps. Later commits change CI's placement target
 (aba9a29), the margin summary (d9c9c8d), the stage margins (f5903dd), the
-slew passes at global route (fb7fe75, 9790745) and the documents. F7, the run of f5903dd, is not a release, since its sign-off fails
-on electrical where 1.1 passes, and no views were written from it.
+slew passes at global route (fb7fe75, 9790745), the stage readings of the
+margin check and the drive swap (f3421ee) and the documents. F10 is not a
+release yet: no release run and no hand-off views have been made from it, so
+doc/integration.rst and the views stay F6's.
 
 ## Layout of the repository
 
@@ -145,7 +145,11 @@ ones marked with a star after the GDS, beside the sign-off command.
   scripts/correlation_study.py splits the difference into its terms and tries
   coupling from global-route congestion.
 - scripts/stage_margins.tcl (*) compares each stage's slack, after its margin,
-  with the routed, extracted slack on the 200 worst endpoints.
+  with the routed, extracted slack on the 200 worst endpoints. It reads
+  synthesis and placement with the tree's planned sink window as extra clock
+  uncertainty, synthesis with a wire load by load count (scripts/wire_load.tcl,
+  fitted by scripts/net_wire_caps.tcl and scripts/fit_tables.py), and the
+  tree stage on a global route of its database.
 - formal/ (*, make formal) proves that mutants 5 (for the allowed FRAME_BEATS
   values), 26 and 104 of the sign-off draw leave the ports unchanged; each
   proof has tasks with a change that reaches the ports, which must fail.
@@ -167,27 +171,15 @@ now shows.
 
 See signoff/pending for every open item with its figure.
 
-- Four write-data nets of row-buffer bank 3 end over the slew limit on F7
-  (383 to 620 ps against 320). The tree stage's repair_design placed their wire
-  buffers east of banks 4 and 5 while their loads lie at bank 3's pins and
-  above bank 2, and the routed nets carry more than twice the wire that their
-  span needs. The global-route stage already reports them (35 pins over the
-  limit on F7, 14 on F4) but runs repair_design only once, ahead of its timing
-  repair, and does not stop on what is left. The ECO's repair_design judges
-  them with its own wire estimate and left them too. Commits fb7fe75 and
-  9790745 repair slews again at global route, after the timing repair and
-  its incremental route. In a session on F7's global-route database one such
-  pass left no miss, with setup and hold unchanged, but in the stage itself
-  (run F8) it left 2 of the 35 (397 and 368 ps), and F8 stopped there, as
-  fb7fe75 stopped the stage on any miss. Commit 9790745 repeats the pass up
-  to three times and leaves what remains to the ECO. On run F9 (9790745,
-  from F7's tree stage) two passes left no miss at global route (40 and then
-  12 nets repaired), with setup and hold at +53.6 and +10.2 ps. No run of it
-  has reached sign-off yet. The drive swap stage skips every pin driven by a buffer or
-  an inverter, since its test for clock-tree cells takes any buffer for one.
+- On F7, four write-data nets of row-buffer bank 3 ended over the slew limit
+  (383 to 620 ps against 320), through wire buffers that the tree stage's
+  repair_design had placed east of banks 4 and 5. The global-route stage now
+  repeats repair_design after its timing repair while a miss is left
+  (9790745), and on F9 and F10 two passes left none, the ECO left none, and
+  electrical passed.
 - The ECO routes trunk nets again beside the nets that it changes, and a
-  trunk wire so routed beside another one left F6's M6 marker and F7's M7
-  marker, which the detailed router does not report. Routing the trunk nets
+  trunk wire so routed beside another one left F6's M6 marker and the M7
+  marker of F7, F9 and F10, which the detailed router does not report. Routing the trunk nets
   again added 8.7 ps to F6's insertion delay in its first round. On F4 and
   F6 the first round of the ECO stopped twice with DRT-1231 on a scan enable
   pin and routed on the third attempt (110 minutes at 8 threads), while F7's
@@ -195,10 +187,15 @@ See signoff/pending for every open item with its figure.
 - repair_design judges a net by its driver's slew, so a long net from a weak
   driver can stay over the limit at a far load; the drive swap stage mends
   such pins without routing when a flop drives them.
-- The stage margins by endpoint class, fitted to F4 and F6, met the target at
-  global route on F7 but missed it at the other stages, because F7's worst
-  endpoints are different ones: repair buffers and tree skew unseen at
-  synthesis and placement, the write-data nets above, and the enable chains
-  of one gate's copies (runs/f7_class_margins.rst, runs/f1_margin_causes.rst).
+- The stage margins meet the target on F10 because each stage is now read
+  with what it cannot see (the tree's planned 80 ps sink window before the
+  tree, a wire load by load count at synthesis, global routes at the tree
+  stage), and these readings make each stage pessimistic on most endpoints:
+  synthesis reads 364.4 ps below routed slack, after its margin, on the
+  mean endpoint. The table's values are still the F4 and F6 fits of the
+  older reading, and fitting them again changes every stage's inputs, which
+  needs another whole run (doc/technology.rst, Stage margins).
+- The drive swap stage mends a pin only where a faster flavour of its driver
+  is enough. A slew set by the wire, as on F7's write-data nets, stays.
 - Mutant 99 survives with neither a test nor a proof, since it only delays
   records by three or four cycles, which the specification does not bound.
