@@ -13,8 +13,8 @@ clock.
 ![routed layout](runs/final.png)
 
 **The block is not signed off.** Run F10, the whole flow from an empty build
-folder with the ECO stage (runs/f10_whole_signoff.rst), ended SIGNOFF OPEN with 27 checks
-passed and none failed. Routing stays open on one M7 spacing marker between
+folder with the ECO stage (runs/f10_whole_signoff.rst), ended SIGNOFF OPEN
+with 27 checks passed and none failed. Routing stays open on one M7 spacing marker between
 the root nets of clk_isp and clk_reg, which the ECO routed again. It has had
 three different attempts (26, 4 and 1 markers) and stays in signoff/pending
 with its best figure, as does the own target for the global-route wire-delay
@@ -179,14 +179,15 @@ See signoff/pending for every open item with its figure.
   electrical passed.
 - The ECO routes trunk nets again beside the nets that it changes, and a
   trunk wire so routed beside another one left F6's M6 marker and the M7
-  marker of F7, F9 and F10, which the detailed router does not report. Routing the trunk nets
-  again added 8.7 ps to F6's insertion delay in its first round. On F4 and
+  marker of F7, F9 and F10, which the detailed router does not report.
+  Routing the trunk nets again added 8.7 ps to F6's insertion delay in its first round. On F4 and
   F6 the first round of the ECO stopped twice with DRT-1231 on a scan enable
   pin and routed on the third attempt (110 minutes at 8 threads), while F7's
   ECO routed each round at once (62 minutes at 12 threads).
 - repair_design judges a net by its driver's slew, so a long net from a weak
-  driver can stay over the limit at a far load; the drive swap stage mends
-  such pins without routing when a flop drives them.
+  driver can stay over the limit at a far load. The drive swap stage mends
+  such pins without routing where a faster flavour of the driver is enough,
+  and leaves a slew that the wire sets, as on F7's write-data nets.
 - The stage margins meet the target on F10 because each stage is now read
   with what it cannot see (the tree's planned 80 ps sink window before the
   tree, a wire load by load count at synthesis, global routes at the tree
@@ -195,7 +196,5 @@ See signoff/pending for every open item with its figure.
   mean endpoint. The table's values are still the F4 and F6 fits of the
   older reading, and fitting them again changes every stage's inputs, which
   needs another whole run (doc/technology.rst, Stage margins).
-- The drive swap stage mends a pin only where a faster flavour of its driver
-  is enough. A slew set by the wire, as on F7's write-data nets, stays.
 - Mutant 99 survives with neither a test nor a proof, since it only delays
   records by three or four cycles, which the specification does not bound.
