@@ -47,6 +47,11 @@ set buffer_leaf_sinks 24
 set buffer_leaf_span 40.0
 set gate_leaf_sinks 16
 set gate_leaf_span 32.0
+# Only the core clock's trunk takes the trunk rule. On run F10 the ISP and
+# register clocks reached their registers at 140 and 89 ps with port skew of
+# 10.6 and 4.1 ps at SS, against 250 and 500 ps allowed, and their wide root
+# wires by the west pins gave the ECO's only spacing marker.
+set trunk_clocks {clk_core}
 set trunk_nets {}
 foreach clock {clk_core clk_isp clk_reg} {
   set root [buffer_clock_port $clock [lindex $clock_tree_buffers end]]
@@ -130,9 +135,11 @@ foreach clock {clk_core clk_isp clk_reg} {
   # bottom, which keeps the core clock at seven levels with the smaller gated
   # groups.
   set tree_levels($clock) [build_clock_tree $root tree_$clock 10]
-  lappend trunk_nets [[$block findBTerm $clock] getNet] $root
-  foreach {level nets} [lrange $tree_levels($clock) 0 end-2] {
-    lappend trunk_nets {*}$nets
+  if {$clock in $trunk_clocks} {
+    lappend trunk_nets [[$block findBTerm $clock] getNet] $root
+    foreach {level nets} [lrange $tree_levels($clock) 0 end-2] {
+      lappend trunk_nets {*}$nets
+    }
   }
   puts "$clock: [llength $free] free registers, [llength $clock_gates] gates with $copies copies,\
     tree buffers by level [dict map {level nets} $tree_levels($clock) {llength $nets}]"
@@ -218,7 +225,7 @@ set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
 repair_design
 set_case_analysis 0 $scan_controls
-set margin [dict get $stage_margins clock_tree]
+set margin [dict get $repair_margins clock_tree]
 apply_class_margins clock_tree
 repair_timing -setup -setup_margin [dict get $margin setup] -repair_tns 100
 repair_timing -hold -hold_margin [dict get $margin hold] -setup_margin [dict get $margin setup]

@@ -65,7 +65,8 @@ proc snapshot {} {
 # Cells that exist unchanged keep their place: only new and resized cells
 # move. Every net on a new, resized or moved cell, and every net in extra,
 # loses its wires, so the router draws it again from the incremental global
-# route. Returns the number of such nets.
+# route. Trunk nets are never among them, since their cells are held. Returns
+# the number of such nets.
 proc legalize_and_release {kept extra} {
   set block [ord::get_db_block]
   set locked {}
@@ -93,30 +94,6 @@ proc legalize_and_release {kept extra} {
       }
     }
   }
-  # Trunk nets that pass within a micron of a touched net's pins are routed
-  # again with it. On run F3 the ECO's route drew 26 M6 wires at 0.032 um from
-  # the 0.16 um trunk, where the LEF's spacing table asks 0.072 um, while the
-  # first detailed route, which drew trunk and neighbours together, left none.
-  set boxes {}
-  foreach net [dict keys $touched] {
-    set box [$net getTermBBox]
-    lappend boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
-      [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
-  }
-  set trunks 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched $net] || [$net getWire] eq "NULL"} continue
-    set box [$net getTermBBox]
-    foreach near $boxes {
-      lassign $near x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        dict set touched $net 1
-        incr trunks
-        break
-      }
-    }
-  }
-  puts "trunk nets routed again beside touched nets: $trunks"
   foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -124,49 +101,6 @@ proc legalize_and_release {kept extra} {
     }
   }
   return [dict size $touched]
-}
-
-# TRUNK NEIGHBOURS
-# After the incremental global route, a trunk net that shares an M6 or M7
-# guide box with a net that has no wires is routed again too. On run F4 two
-# of the first round's new nets ran beside the trunk wire of
-# tree_clk_core_l4_112_clock, whose pins lay far from theirs, and left 4
-# spacing markers. Returns the number of trunk nets released.
-proc release_trunk_neighbours {} {
-  set block [ord::get_db_block]
-  set cells {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] ne "NULL"} continue
-    foreach guide [$net getGuides] {
-      set layer [[$guide getLayer] getName]
-      if {$layer ni $::clock_trunk_layers} continue
-      set box [$guide getBox]
-      dict lappend cells $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set released 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-    set near 0
-    foreach guide [$net getGuides] {
-      set layer [[$guide getLayer] getName]
-      if {![dict exists $cells $layer]} continue
-      set box [$guide getBox]
-      foreach cell [dict get $cells $layer] {
-        lassign $cell x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-          set near 1
-          break
-        }
-      }
-      if {$near} break
-    }
-    if {$near} {
-      odb::dbWire_destroy [$net getWire]
-      incr released
-    }
-  }
-  return $released
 }
 
 # DETAILED ROUTE
@@ -203,6 +137,111 @@ proc route_changes {tag} {
   fail "detailed route of the $tag pass stopped eight times"
 }
 
+# TRUNK OUTLINES
+# The detailed router, reading a routed database, takes a wire of the trunk
+# rule narrower than the 0.16 um that is drawn, so against it neither its
+# route nor its check keeps the 0.072 um that the LEF's spacing table asks of
+# wires over 0.033 um (run F10: a root net routed again 0.032 um from
+# another). The first detailed route draws the trunk itself and keeps it.
+# Every trunk wire on the trunk layers therefore gets a patch of its drawn
+# outline, read back from a DEF of the trunk nets, before the ECO routes.
+proc draw_trunk_outlines {} {
+  set block [ord::get_db_block]
+  set trunks {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set trunks [$net getName] {}
+    }
+  }
+  if {![dict size $trunks]} {
+    puts "trunk outlines: no routed trunk net"
+    return
+  }
+  set full [file join $::flow_dir trunk_outlines_full.def]
+  write_def $full
+  set channel [open $full]
+  set section 0
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {!$section} {
+      set section [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> found]} {
+      set name [expr {[dict exists $trunks $found] ? $found : ""}]
+    }
+    if {$name ne ""} {
+      dict lappend trunks $name $line
+    }
+  }
+  close $channel
+  file delete $full
+
+  set segments 0
+  set patches 0
+  set text {}
+  dict for {name lines} $trunks {
+    set patch {}
+    foreach line $lines {
+      if {[regexp {(?:ROUTED|NEW) (M\d) \([^)]*\) \(} $line -> layer] && $layer in $::clock_trunk_layers} {
+        incr segments
+      }
+      if {![regexp {(?:ROUTED|NEW) (M\d) \( (\d+) (\d+) (\d+) \) \( (\S+) (\S+) (\d+) \)} $line -> \
+          layer x1 y1 begin x2 y2 end] || $layer ni $::clock_trunk_layers} continue
+      if {$x2 eq "*"} { set x2 $x1 }
+      if {$y2 eq "*"} { set y2 $y1 }
+      # The extension of a trunk path is its half width.
+      if {$y1 == $y2} {
+        set rect [list [expr {min($x1, $x2) - $x1 - $begin}] -$begin [expr {max($x1, $x2) - $x1 + $end}] $begin]
+      } else {
+        set rect [list -$begin [expr {min($y1, $y2) - $y1 - $begin}] $begin [expr {max($y1, $y2) - $y1 + $end}]]
+      }
+      # A later round finds the patches of the earlier one.
+      set outline "NEW $layer ( $x1 $y1 ) RECT ( $rect )"
+      if {$outline ni [lmap entry $lines {string trim $entry}]} {
+        lappend patch "      $outline"
+      }
+      incr patches
+    }
+    set body [string trimright [join $lines \n]]
+    if {[string index $body end] ne ";"} {
+      fail "trunk outlines: the DEF entry of $name does not end"
+    }
+    append text [string range $body 0 end-1] \n [join $patch \n] " ;\n"
+  }
+  if {$patches != $segments} {
+    fail "trunk outlines: $patches patches for $segments trunk-layer segments"
+  }
+
+  set nets_def [file join $::flow_dir trunk_outlines.def]
+  set channel [open $nets_def w]
+  puts $channel "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN [$block getName] ;"
+  puts $channel "UNITS DISTANCE MICRONS [$block getDefUnits] ;\nNETS [dict size $trunks] ;"
+  puts -nonewline $channel $text
+  puts $channel "END NETS\nEND DESIGN"
+  close $channel
+
+  set counts [list [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getBTerms]]]
+  dict for {name lines} $trunks {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  read_def -floorplan_initialize $nets_def
+  set routed 0
+  dict for {name lines} $trunks {
+    if {[[$block findNet $name] getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  if {$routed != [dict size $trunks]} {
+    fail "trunk outlines: $routed of [dict size $trunks] trunk nets read back"
+  }
+  if {$counts ne [list [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getBTerms]]]} {
+    fail "trunk outlines: reading the trunk nets changed the design's cells, nets or ports"
+  }
+  puts "trunk outlines: $patches patches on [dict size $trunks] trunk nets"
+}
+
 if {[info exists ::env(ECO_ROUTE)]} {
   set tag $::env(ECO_ROUTE)
   read_db [file join $flow_dir ${tag}_unrouted.odb]
@@ -236,6 +275,7 @@ if {[info exists ::env(ECO_ROUTE)]} {
     }
   }
   puts "$tag pass: wires destroyed on [dict size $nets] nets of [expr {[llength $::env(ECO_RELEASE)] / 2}] cells and nets"
+  draw_trunk_outlines
 
   set report [file join $report_dir ${tag}_drc.rpt]
   utl::teeStringBegin
@@ -360,7 +400,6 @@ if {[info exists ::env(ECO_ROUND)]} {
     exit 0
   }
   global_route -end_incremental -congestion_report_file [file join $report_dir eco_${round}_congestion.rpt]
-  puts "round $round: trunk nets routed again beside new global routes: [release_trunk_neighbours]"
   check_placement -verbose
   check_clock_cells
   check_slvt_share
