@@ -39,6 +39,11 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_timing_summary "global route before repair:"
 
+  # TREE STAGE ON ITS GLOBAL ROUTES
+  # Nothing has changed the tree stage's database yet, so these routes are the
+  # ones its report is read on (flow/tech/margins.tcl).
+  write_endpoint_slacks [file join $report_dir cts_groute_endpoints.tsv] ss
+
   # REPAIR
   # Slews and long wires first, then setup and hold with the global-route
   # margins, each followed by legalization and rerouting of the moved nets.
@@ -51,13 +56,18 @@ if {$step eq "global"} {
   # scan enable nets to the clock-gate copies were longer than the placement
   # estimate that the tree stage repaired, and 171 SE pins were over the
   # 0.32 ns slew limit at global route (408 once routed and extracted).
-  set margin [dict get $stage_margins global_route]
+  set margin [dict get $repair_margins global_route]
   set scan_controls [get_ports {scan_en scan_mode}]
-  # The slew and capacitance margins of 20% stand for the extraction's higher
-  # wire resistance: on run F3 the SE pins that were at 0.55 ns at global
-  # route read 0.77 ns once routed and extracted.
+  # The slew margin stands for the extraction's higher wire load, so that the
+  # detailed route leaves the ECO no slew to repair. On run F10, of the 136
+  # load pins that read over 280 ps once routed and extracted, the worst read
+  # 1.45 times their global-route slew, on nets of 70 to 100 loads behind the
+  # largest buffers (1.2 to 1.3 on the others). 1 - 1/1.45 is 31%, so the
+  # passes repair to 35% below the limit. On F10, with 20%, 14 pins ended
+  # between 322 and 351 ps against 320.
+  set slew_margin 35
   unset_case_analysis $scan_controls
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin $slew_margin -cap_margin 20
   set_case_analysis 0 $scan_controls
   global_route -start_incremental
   detailed_placement -max_displacement {100 60}
@@ -76,13 +86,15 @@ if {$step eq "global"} {
   # On run F7 the first pass and timing repair left 35 pins over the slew limit
   # on the routes above, among them write-data loads of bank 3 at 569 ps, which
   # read 620 ps once routed and extracted. One more pass left 2 of them on run
-  # F8, so up to three run while any is left, and the ECO takes the rest.
+  # F8. The first pass runs always, since timing repair can leave a pin
+  # inside the margin and below the limit, and up to two more while a pin is
+  # over the limit. The ECO takes the rest.
   estimate_parasitics -global_routing
   set passes 0
-  while {$passes < 3 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  while {$passes < 3 && ($passes == 0 || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0)} {
     incr passes
     unset_case_analysis $scan_controls
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin $slew_margin -cap_margin 20
     set_case_analysis 0 $scan_controls
     global_route -start_incremental
     detailed_placement -max_displacement {100 60}
@@ -113,6 +125,7 @@ if {$step eq "global"} {
   # REPORTS
   estimate_parasitics -global_routing
   report_timing_summary "global route:"
+  write_endpoint_slacks [file join $report_dir groute_endpoints.tsv] ss
   report_clock_skew -setup > [file join $report_dir groute_skew.rpt]
   report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} > [file join $report_dir groute_setup_ss.rpt]
