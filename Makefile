@@ -43,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: tech synth floorplan pdn place ci-place ci ci-flow ci-signoff check-floorplan early signoff test clean formal \
+.PHONY: tech synth synth-timing floorplan pdn place ci-place ci ci-flow ci-signoff check-floorplan early signoff test clean formal \
 	four-state scan-shift scan-shift-placed correlate margins
 
 # TECHNOLOGY SETUP
@@ -53,6 +53,11 @@ tech:
 # SYNTHESIS
 synth: tech
 	$(call stage,synth,flow/synth.tcl $(RTL_INPUTS) $(FLOW_BUILD)/tech.key,$(CLASSIFIER_MACS),build/synth/foehn_roi.v,yosys -c flow/synth.tcl)
+
+# Synthesis timing, with the wire load by load count, is a stage of its own, so
+# that CI, which synthesizes, does not wait for it.
+synth-timing: synth
+	$(call stage,synth_timing,flow/synth_timing.tcl $(FLOW_INPUTS) $(FLOW_BUILD)/synth.key,$(FLOW_NETLIST),build/synth/timing_endpoints.tsv,FLOW_NETLIST=build/synth/foehn_roi.v $(OPENROAD) flow/synth_timing.tcl)
 
 # FLOORPLAN
 # A netlist other than the synthesized one (a scratch netlist while the RTL is being
@@ -159,7 +164,7 @@ correlate:
 	@mkdir -p $(LOGS)
 	$(OPENROAD) scripts/correlate_wires.tcl 2>&1 | tee $(LOGS)/correlate.log
 
-margins:
+margins: synth-timing
 	@mkdir -p $(LOGS)
 	$(OPENROAD) scripts/stage_margins.tcl 2>&1 | tee $(LOGS)/margins.log
 
@@ -169,7 +174,7 @@ margins:
 OWN_CHECKS := check-floorplan check-clock four-state formal scan-shift correlate margins
 SIGNOFF_ARGS ?=
 
-signoff: gds
+signoff: gds synth-timing
 	@mkdir -p $(LOGS); \
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & run=$$!; \

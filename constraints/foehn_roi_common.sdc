@@ -1,5 +1,11 @@
 # CLOCK UNCERTAINTY
-set_clock_uncertainty -setup 28 [all_clocks]
+# Until the tree is built, setup also carries its planned 80 ps sink window,
+# which ideal clocks cannot show (Foehn-ROI plan, Uncertainty and OCV).
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_clock_uncertainty -setup 28 [all_clocks]
+} else {
+    set_clock_uncertainty -setup 108 [all_clocks]
+}
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # ON-CHIP VARIATION

@@ -1313,7 +1313,11 @@ Uncertainty and OCV
 ~~~~~~~~~~~~~~~~~~~
 
 Setup uncertainty is 28 ps and hold uncertainty 10 ps on every clock, in both
-modes. Timing is signed off at SS, 0.63 V, 100 C for setup and at FF for hold,
+modes. Before the tree is built the clocks are ideal and every sink sees the
+same edge, while the tree will spread the sinks over the 80 ps window of the
+latency budget (250 to 330 ps), so a path may lose up to 80 ps to skew. The
+constraints before the tree therefore carry 28 + 80 = 108 ps of setup
+uncertainty, and the reports of synthesis and placement are read with it. Timing is signed off at SS, 0.63 V, 100 C for setup and at FF for hold,
 with 5% OCV on cells and wires and extracted parasitics. The hold buffers of
 the macro channels stand at the channel mouths. Scan shift paths run from Q to
 SI directly and get hold repair at FF like any other path.

@@ -325,169 +325,107 @@ table above is kept, and F1's fit is recorded in
 Stage margins
 -------------
 
-Each stage's setup report must keep a margin above zero
+Each stage's own setup report must keep a margin above zero
 (``flow/tech/margins.tcl``), so that it is no more than 20 ps optimistic
-against routed, extracted slack on the 200 worst endpoints at SS. Synthesis
-has ideal clocks, no wires and no scan mux, placement adds wire estimates,
-the tree adds real skew, and global routing adds the routed layers.
+against routed, extracted slack on the 200 worst endpoints at SS. A later
+block reads each stage from the reports that the flow writes, subtracts the
+margin of the endpoint's class, and has its routed slack within 20 ps above
+that. The reports are tables of every constrained endpoint's worst setup
+slack at SS:
 
-Since commit f5903dd the table has a margin for each endpoint class. The
-register margin is also the repair margin of the tree and global-route
-stages. Clock-gate enables and memory inputs have margins of their own. The
-enables of the gate copies are one short net before the tree stage makes the
-copies, and the memory write-data inputs take the tree stage's hold buffers
-and detoured routes into the macros' pin edges (runs/f1_margin_causes.rst).
-Where a class margin exceeds the register margin at a repair stage, the
-difference is set as extra setup uncertainty on the memory clock pins during
-repair. A gate's clock pin uncertainty would also reach its registers, so the
-flow stops if a gate-enable margin exceeds the register margin there.
-Synthesis and placement do not repair timing, so their margins only read
-their reports.
+.. list-table:: Stage reports and what they see
+   :header-rows: 1
 
-The values are the larger of the fits of runs F4 and F6 by class, plus 10 ps.
-F4 and F6 share every stage database up to detailed routing and differ only
-in their ECO, and their fits differed by up to 40 ps.
+   * - stage
+     - report
+     - what the stage is timed with
+   * - synthesis
+     - ``build/synth/timing_endpoints.tsv``
+     - ideal clocks with the tree's planned sink window in the setup
+       uncertainty, and a wire load by load count
+   * - placement
+     - ``reports/place_endpoints.tsv``
+     - ideal clocks with the planned sink window, and the placement estimate
+   * - clock tree
+     - ``reports/cts_groute_endpoints.tsv``
+     - propagated clocks on a global route of the tree stage's database
+   * - global route
+     - ``reports/groute_endpoints.tsv``
+     - propagated clocks on the global routes after repair
 
-.. list-table:: Setup margins by class, ps, and the outcome on run F7
+- Before the tree is built, the constraints add the tree's planned sink window
+  of 80 ps to the 28 ps of setup uncertainty (Foehn-ROI plan, Uncertainty and
+  OCV), because ideal clocks cannot show the skew that the tree will have.
+- Synthesis timing (``flow/synth_timing.tcl``) gives every net with loads the
+  median wire capacitance of placed nets with as many loads
+  (``flow/tech/wire_load.tcl``): 0.10 fF at one load, 1.0 fF at three, 3.1 fF
+  at ten and 9.5 fF at 26, and a straight line above 26 loads. The table is
+  the fit of run F7's placement (``scripts/net_wire_caps.tcl`` writes the nets,
+  ``scripts/fit_tables.py wire-load`` fits them).
+- The tree stage is read on the global routes that the global-route stage
+  makes first from its database, before it repairs anything. The tree stage
+  itself repairs on the placement estimate.
+
+Two endpoint classes have margins of their own. The enables of the clock-gate
+copies are one short net before the tree stage makes the copies, and the
+memory write-data inputs take the tree stage's hold buffers and detoured
+routes into the macros' pin edges (runs/f1_margin_causes.rst).
+
+The predicting margins are F10's fit under these readings plus 10 ps, the
+spread between the fits of runs F4 and F6, which share every stage database
+up to detailed routing. The tree and global-route stages repair to margins of
+their own, those of run F10, which gave +38.9 ps of routed setup. Where a
+class's repair margin exceeds the register margin, the difference is set as
+extra setup uncertainty on the memory clock pins during repair. A gate's clock
+pin uncertainty would also reach its registers, so the flow stops if a
+gate-enable repair margin exceeds the register margin.
+
+.. list-table:: Setup margins by class, ps
    :header-rows: 1
 
    * - stage
      - registers
      - gate enables
      - memory inputs
-     - hold
-     - most optimistic on F7 (class)
-     - F7 fit by class (reg., gate, memory)
+     - repair (registers, gates, memories)
    * - synthesis
-     - 370
-     - 555
-     - 525
-     - 0
-     - 124.9 (register)
-     - 475, 540, 510
+     - 270
+     - 350
+     - 410
+     - no repair
    * - placement
-     - 80
-     - 370
-     - 315
-     - 0
-     - 71.6 (register)
-     - 135, 340, 355
+     - 10
+     - 265
+     - 260
+     - no repair
    * - clock tree
-     - 70
-     - 30
-     - 115
-     - 20
-     - 87.2 (memory input)
-     - 80, 90, 185
+     - 15
+     - 10
+     - 25
+     - 70, 30, 115
    * - global route
-     - 55
+     - 15
      - 10
      - 40
-     - 10
-     - 9.9 (memory input)
-     - 15, 0, 30
+     - 55, 10, 40
 
-Read against F4's and F6's stage tables, this table left at most 10.0 ps of
-optimism. On F7, the first run made with it, global route meets the target
-and the other three stages miss it. The repair margins lifted final setup
-slack from +8.5 ps (F6) to +36.2 ps, so the ECO found no setup miss, and the
-200 worst endpoints are now the ones whose slack fell most after each stage,
-not the ones that the ECO repaired to near zero as on F4 and F6:
+The readings make each stage pessimistic on most endpoints. At synthesis, a
+wire load slows the many short arithmetic paths more than the few die-wide
+control nets that it is meant for, because synthesized cells are sized for no
+wire and placement's repair upsizes them. On F10 the mean endpoint of
+synthesis read 364.4 ps below routed slack after the older table's margin.
 
-- At synthesis, ``quarter_beats`` and ``quarter_block_rows`` read 541.6 ps of
-  slack and end at 46.8 to 55 ps. Their path from ``beat_first_reg`` gains
-  five buffers on high-fanout nets after synthesis, and sees 37 ps of launch
-  and capture skew.
-- At placement, ``u_classifier.lanes[5].u_lane.product_sum[10]_reg`` is
-  captured behind a clock-gate copy 50 ps earlier than its launch register is
-  clocked, a skew that placement's ideal clocks cannot see.
-- At the clock tree and at placement, the write-data inputs ``wd_in[17]``
-  and ``wd_in[6]`` of row-buffer banks 0 and 1 end 30 to 87 ps below their
-  class margin. The ``wd_in[17]`` net is driven by a wire buffer that the
-  tree stage's repair placed east of banks 4 and 5 (x = 196 um), while its
-  loads are bank 3's pins (x = 154 um) and a buffer above bank 2 (x = 131 um).
-  Routed, it carries 50 fF, and the next buffer sees 620 ps of slew. Three
-  more write-data nets of bank 3 are built the same way.
-- At the clock tree, the enables of the four copies of gate ``_126488_``
-  pass two wire buffers that the tree stage cannot see.
+Earlier readings
+~~~~~~~~~~~~~~~~
 
-A margin fitted to one set of worst endpoints does not carry to another, so
-the remaining misses need estimates that see the cause. F7's proposed table
-is in ``runs/tables/margins_f7.tcl``.
-
-Reading each stage
-~~~~~~~~~~~~~~~~~~
-
-Since the third attempt, ``scripts/stage_margins.tcl`` reads each stage with
-an estimate of what its database cannot show yet. The table's values stay
-those above; what changed is the slack that they are subtracted from.
-
-- Synthesis and placement: the tree's planned sink window as extra setup
-  uncertainty on every clock. The plan builds the tree to 290 ps at SS with
-  every sink within 40 ps of it, 80 ps in all, which is also the skew limit
-  (Foehn-ROI plan, Clock tree, Latency budget). The clocks' own 28 ps are
-  measured at each clock's worst endpoint, which must then lose exactly the
-  80 ps.
-- Synthesis: a wire load by load count on every net of the synthesized
-  netlist (``scripts/wire_load.tcl``), the median wire capacitance that the
-  placement estimate gave the nets of each load count on run F7 (0.10 fF at
-  one load, 1.0 fF at three, 3.1 fF at ten, 9.5 fF at 26), and above 26 loads
-  a straight line. ``scripts/net_wire_caps.tcl`` writes the nets' table and
-  ``scripts/fit_tables.py wire-load`` fits it.
-- Tree stage: the global routes that the global-route stage starts from, made
-  as ``flow/route.tcl`` makes them (trunk layers for nets that clock no
-  register, 0.25 layer adjustment, pin access, 100 congestion iterations),
-  with ``estimate_parasitics -global_routing``. The tree stage itself still
-  repairs on the placement estimate, to the register margin.
-
-Read this way on F7's own stage databases and routed slack, synthesis,
-placement and global route meet the target, and the tree stage misses it on
-the write-data input ``wd_in[17]`` of bank 1 (runs/f7_stage_estimates.rst).
-That input's net is the one whose wire buffers F7 left at 620 ps of slew, and
-the slew passes at global route (commit 9790745) rebuild it after the tree
-stage, so F7's routed slack on it is not the flow's any more.
-
-.. list-table:: Most optimistic endpoint on F7, ps, by reading
-   :header-rows: 1
-
-   * - stage
-     - as before
-     - planned skew only
-     - planned skew and wire load (median)
-     - read on global routes
-   * - synthesis
-     - 124.9
-     - 44.9
-     - -88.8
-     -
-   * - placement
-     - 71.6
-     - -8.4
-     -
-     -
-   * - clock tree
-     - 87.2
-     -
-     -
-     - 40.8
-   * - global route
-     - 9.9
-     -
-     -
-     -
-
-Each reading makes its stage more pessimistic on most endpoints as well. At
-synthesis, the spread of stage slack less routed slack over the 200 endpoints
-grew from a standard deviation of 125 ps to 160 ps with the wire load, and to
-218 ps with a mean wire load in its place: synthesized cells are sized for no
-wire, and placement's repair upsizes them, so a wire load slows the many short
-arithmetic paths more than the few die-wide control nets that it is meant for.
-The table's values were fitted to the old reading and are not fitted again,
-which would change every stage's inputs; the proposal that
-``make margins`` writes gives the fit under the new reading.
-
-On runs F9 and F10, whose global route repeats its slew passes, the tree stage
-meets the target too, and so does every stage (F10: -94.9, -48.9, -26.8 and
-9.3 ps at synthesis, placement, the tree stage and global route). The
-write-data input ``wd_in[17]`` of bank 1 is no longer among the 200 worst
-endpoints. F10's proposal is in ``runs/tables/margins_f10.tcl``.
+Runs F1 to F6 read each stage with ideal clocks, no wires at synthesis and the
+placement estimate at the tree stage, and F7 added a margin by endpoint
+class. On F7 synthesis stayed 124.9 ps optimistic on counters whose nets
+placement spread and buffered, placement 71.6 ps on a register behind a
+clock-gate copy that the tree gave 50 ps of skew, and the tree stage 87.2 ps
+on a write-data net whose global route had three times the wire delay of the
+placement estimate (runs/f7_stage_estimates.rst). Commit f3421ee added the
+three readings above to ``scripts/stage_margins.tcl`` alone, and F10 met the
+target with them (-94.9, -48.9, -26.8 and 9.3 ps at synthesis, placement, the
+tree stage and global route). From run F11 on the flow's own reports
+carry them, and the script reads those reports.

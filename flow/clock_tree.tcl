@@ -376,7 +376,7 @@ proc report_timing_summary {tag} {
 }
 
 # CLASS MARGINS
-# An endpoint class whose stage margin (flow/tech/margins.tcl) is larger than
+# An endpoint class whose repair margin (flow/tech/margins.tcl) is larger than
 # the register margin, which is the stage's repair margin, is held to it by
 # extra setup uncertainty on its capture clock pins while the stage repairs.
 # Only memory inputs can be held so: a clock gate's clock pin uncertainty
@@ -398,7 +398,7 @@ proc constrained_input {inst_name} {
 }
 
 proc apply_class_margins {stage} {
-  set margin [dict get $::stage_margins $stage]
+  set margin [dict get $::repair_margins $stage]
   set setup [dict get $margin setup]
   if {[dict get $margin gate_enable] > $setup} {
     fail "class margins: the $stage gate enable margin exceeds the register margin, which repair cannot hold"

@@ -168,3 +168,45 @@ proc um {value} {
 proc dbu {value} {
   return [ord::dbu_to_microns $value]
 }
+
+# Setup slack of every constrained endpoint at one corner, the worst where an
+# endpoint is in more than one path group, for scripts/stage_margins.tcl.
+proc write_endpoint_slacks {file corner} {
+  set worst {}
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} continue
+    foreach path [find_timing_paths -path_delay max -corner $corner -path_group [list $group] \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+        dict set worst $name [list $slack $group]
+      }
+    }
+  }
+  if {![dict size $worst]} {
+    fail "no constrained endpoint for $file"
+  }
+  set channel [open $file w]
+  puts $channel [join {endpoint slack group} \t]
+  dict for {name entry} $worst {
+    puts $channel [join [list $name [format %.2f [lindex $entry 0]] [lindex $entry 1]] \t]
+  }
+  close $channel
+  puts "endpoint slacks: [dict size $worst] endpoints at $corner in $file"
+}
+
+# A SPEF that names a pin or net the database lacks only warns, so every
+# warning while it is read stops the flow.
+proc read_spef_strict {corner spef} {
+  utl::teeStringBegin
+  set status [catch {read_spef -corner $corner $spef} message]
+  set output [utl::teeStringEnd]
+  if {$status} {
+    fail "SPEF: $message"
+  }
+  set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-\d+\].*$} $output]
+  if {$warnings ne {}} {
+    fail "SPEF: [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
+}

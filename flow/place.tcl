@@ -18,8 +18,11 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # GLOBAL PLACEMENT
 # Routability mode stays off: it never reached its target here, cost four minutes, and
 # global routing of the placed design shows no overflow without it.
+# CI places without timing weights to keep its run short, since its checks
+# judge halos, taps and chains, not timing.
+set ci_stop [expr {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"}]
 estimate_parasitics -placement
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement {*}[expr {$ci_stop ? {} : {-timing_driven}}] -density $place_density -pad_left 1 -pad_right 1
 write_stage global_place
 
 # SCAN CHAINS
@@ -32,7 +35,7 @@ check_constraints
 # CI STOP
 # CI runs the flow through global placement, legalized so that the floorplan
 # check can judge the macro halos, and checks that database.
-if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+if {$ci_stop} {
   detailed_placement
   check_placement -verbose
   write_stage ci_place
@@ -84,6 +87,7 @@ foreach {corner delay} {ss max ff min} {
 puts $summary [format "utilization %.2f%%" [expr {100 * [rsz::utilization]}]]
 close $summary
 puts [exec cat [file join $report_dir place_summary.rpt]]
+write_endpoint_slacks [file join $report_dir place_endpoints.tsv] ss
 
 report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} > [file join $report_dir place_setup_ss.rpt]

@@ -189,20 +189,9 @@ proc global_route_lengths {db_net} {
 set session $::env(CORRELATION_SESSION)
 
 # EXTRACTED
-# A SPEF that names a pin or net the database lacks only warns, so every
-# warning while it is read stops the session.
 if {$session eq "extracted"} {
   load_database $final_db
-  utl::teeStringBegin
-  set status [catch {read_spef -corner ss $final_spef} message]
-  set output [utl::teeStringEnd]
-  if {$status} {
-    fail "SPEF: $message"
-  }
-  set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-\d+\].*$} $output]
-  if {$warnings ne {}} {
-    fail "SPEF: [llength $warnings] warnings, first: [lindex $warnings 0]"
-  }
+  read_spef_strict ss $final_spef
   report_worst_slack -max -digits 1
   write_nets extracted routed_lengths ""
   exit 0

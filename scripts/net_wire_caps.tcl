@@ -4,7 +4,7 @@ source flow/common.tcl
 # Writes, for every net with one driver and at least one load, its load count
 # and the wire capacitance that the placement estimate gives it at SS. The
 # table feeds scripts/fit_tables.py wire-load, which fits the wire load that
-# scripts/stage_margins.tcl gives the synthesized netlist.
+# synthesis timing gives the synthesized netlist (flow/tech/wire_load.tcl).
 #
 #   PLACE_DB   placement database (default build/flow/place.odb)
 #   WIRE_CAPS  output table (default build/flow/margins/net_wire_caps.tsv)

@@ -1,51 +1,53 @@
 # STAGE MARGINS
-# Setup slack in ps that each stage's report must keep beyond zero, so that it
-# is no more than 20 ps optimistic against routed, extracted slack at SS on the
-# 200 worst endpoints (scripts/stage_margins.tcl). "setup" is the margin of
-# register endpoints, and the repair margin of the stage. Two endpoint classes
-# have margins of their own where they need more:
+# Setup slack in ps that each stage's own report must keep beyond zero, so
+# that it is no more than 20 ps optimistic against routed, extracted slack at
+# SS on the 200 worst endpoints (scripts/stage_margins.tcl). Each stage is read
+# as its reports have it: synthesis with the wire load by load count, synthesis
+# and placement with the tree's planned sink window in the setup uncertainty,
+# and the tree stage on the global routes of its database. "setup" is the
+# margin of register endpoints. Two endpoint classes have margins of their own:
 #
 #   gate_enable   the ENA pin of a clock gate. The tree stage copies each gate
 #                 to its leaves, so before the tree one enable net drives one
-#                 gate, and its wire and fan-out are unseen by synthesis and
-#                 placement (about 300 ps on runs F4 and F6).
+#                 gate, and its wire and fan-out are unseen.
 #   memory_input  a data, address or enable pin of a memory macro. The macro
-#                 inputs take the hold buffers that the tree stage, global
-#                 routing and the ECO add ahead of them (50 ps of hold at every
-#                 corner), and each costs setup that the earlier stage did not
-#                 see.
+#                 inputs take the hold buffers that the tree stage and global
+#                 routing add ahead of them (50 ps of hold at every corner).
 #
-# Values: the larger of the fits of runs F4 and F6 (scripts/fit_tables.py
-# margins, by class), plus 10 ps, rounded up to 5 ps. F4 and F6 share every
-# stage database up to detailed routing and differ only in their ECO; their
-# fits differ by up to 40 ps for registers at global route (45 and 5) and 15 ps
-# at the tree (60 and 45), and by 5 ps at most elsewhere. The 10 ps allow for
-# the spread that a new tree and route add.
+# Values: the fit of run F10 (scripts/fit_tables.py margins, by class, on
+# runs/tables/margins_f10.tcl), plus 10 ps for the spread that a new tree and
+# route add, as between the fits of runs F4 and F6.
 #
-#   stage         class          F4 fit  F6 fit  margin
-#   synthesis     register         360     355     370
-#                 gate enable      545     545     555
-#                 memory input     515     515     525
-#   placement     register          70      70      80
-#                 gate enable      360     360     370
-#                 memory input     305     305     315
-#   clock_tree    register          60      45      70
-#                 gate enable       20      20      30
-#                 memory input     105     105     115
-#   global_route  register          45       5      55
-#                 gate enable        0       0      10
-#                 memory input      30      30      40
+#   stage         class          F10 fit  margin
+#   synthesis     register         260     270
+#                 gate enable      340     350
+#                 memory input     400     410
+#   placement     register           0      10
+#                 gate enable      255     265
+#                 memory input     250     260
+#   clock_tree    register           5      15
+#                 gate enable        0      10
+#                 memory input      15      25
+#   global_route  register           5      15
+#                 gate enable        0      10
+#                 memory input      30      40
 #
-# Synthesis has ideal clocks, no wires and no scan mux, placement adds wire
-# estimates, the tree adds real skew, and global routing the routed layers.
-# Synthesis and placement do not repair timing, so their margins only read
-# their reports. The tree and global-route stages repair setup to the register
-# margin, and a class whose margin is larger is held to it by extra setup
-# uncertainty on its capture pins during repair (apply_class_margins in
-# flow/clock_tree.tcl). Hold values are not fitted and stay as they were.
+# Hold values are not fitted.
 set stage_margins {
-    synthesis    {setup 370 hold 0  gate_enable 555 memory_input 525}
-    placement    {setup 80  hold 0  gate_enable 370 memory_input 315}
-    clock_tree   {setup 70  hold 20 gate_enable 30  memory_input 115}
-    global_route {setup 55  hold 10 gate_enable 10  memory_input 40}
+    synthesis    {setup 270 hold 0  gate_enable 350 memory_input 410}
+    placement    {setup 10  hold 0  gate_enable 265 memory_input 260}
+    clock_tree   {setup 15  hold 20 gate_enable 10  memory_input 25}
+    global_route {setup 15  hold 10 gate_enable 10  memory_input 40}
+}
+
+# REPAIR MARGINS
+# The tree and global-route stages repair setup and hold to these margins, on
+# the placement estimate and on the global routes. They stay those of run
+# F10, which gave +38.9 ps of routed setup at SS, since no run has shown that
+# less suffices. A class whose margin is larger than the register margin is
+# held to it by extra setup uncertainty on its capture pins during repair
+# (apply_class_margins in flow/clock_tree.tcl).
+set repair_margins {
+    clock_tree   {setup 70 hold 20 gate_enable 30 memory_input 115}
+    global_route {setup 55 hold 10 gate_enable 10 memory_input 40}
 }
