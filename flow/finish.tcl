@@ -38,9 +38,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
 write_spef [file join $flow_dir final.spef]
 
-# PICTURE
-set picture [file join $report_dir final.png]
+# PICTURES
+# A 50 um ruler below the die stands in for the scale bar, which the GUI draws
+# on screen only and leaves out of saved images.
+set routing_picture [file join $report_dir final_routing.png]
+set floorplan_picture [file join $report_dir final.png]
+file delete $routing_picture $floorplan_picture
 gui::show [join [list \
+  {gui::add_ruler 0 -5 50 -5} \
   {gui::set_display_controls "*" visible false} \
   {gui::set_display_controls "Layers/*" visible true} \
   {gui::set_display_controls "Layers/M8" visible false} \
@@ -50,9 +55,18 @@ gui::show [join [list \
   {gui::set_display_controls "Nets/Power" visible false} \
   {gui::set_display_controls "Nets/Ground" visible false} \
   {gui::set_display_controls "Shape Types/*" visible true} \
-  {gui::set_display_controls "Misc/Scale bar" visible true} \
+  {gui::set_display_controls "Rulers" visible true} \
   {gui::fit} \
-  "save_image -width 1200 $picture"] "\n"] false
-if {![file exists $picture]} {
-  fail "no layout picture was written"
+  "save_image -width 1200 $routing_picture" \
+  {gui::set_display_controls "Shape Types/Routing/*" visible false} \
+  {gui::set_display_controls "Instances/Physical/Fill cell" visible false} \
+  {gui::set_display_controls "Misc/Highlight selected" visible true} \
+  {select -type Inst -filter Description=Macro -highlight 2} \
+  {gui::clear_selections} \
+  {select -type Net -filter "Non-default rule=clock_trunk"} \
+  "save_image -width 1200 $floorplan_picture"] "\n"] false
+foreach picture [list $routing_picture $floorplan_picture] {
+  if {![file exists $picture]} {
+    fail "no layout picture written to $picture"
+  }
 }
