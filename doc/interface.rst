@@ -361,6 +361,27 @@ its output record cannot be placed. The head of the candidate queue is still
 tested in every cycle, so candidates whose rows are overwritten during a stall
 are dropped and counted instead of evaluated on stale rows.
 
+Record latency
+~~~~~~~~~~~~~~
+
+The latency of a record is counted in rising edges of ``clk_core`` from the
+``clk_isp`` edge that transfers the last beat of its tile row (line 16 ty + 31
+of the frame) to the edge after which ``det_valid`` is high. It is exactly
+1,741 + tx cycles when all of the following hold:
+
+- the tile is the only one of its tile row that passes,
+- tx is at most ``FRAME_BEATS`` / 8 - 5,
+- every earlier candidate has been evaluated, and its record taken, before
+  that beat,
+- ``det_ready`` is high and the classifier is enabled from that beat to the
+  record, and no weight is committed meanwhile.
+
+A tile further right is still being scored when its row completes, so its
+record leaves later, by about 40 cycles for each further tile column at the
+full beat rate. A waiting or busy classifier adds its own time. The beat
+crosses a synchronizer, so a ``clk_core`` edge that meets the ``clk_isp`` edge
+may fall on either side of it.
+
 Resets
 ------
 

@@ -11,6 +11,7 @@ module foehn_roi_tb;
   localparam int ACCESS_BOUND = 16;
   localparam int COMMIT_BOUND = 24;
   localparam int LINE_1080P60 = 15704;           // core cycles
+  localparam int RECORD_LATENCY = 1741;          // core cycles, plus the tile column
   localparam int BRIGHT = 180;
   localparam int DARK = 40;
 
@@ -123,6 +124,8 @@ module foehn_roi_tb;
   int          errors = 0;
   longint      core_cycle = 0;
   real         core_period = 0.943;
+  real         core_start = 0;       // first rising edge of clk_core
+  int          record_latency = RECORD_LATENCY;
   bit          monitor_on = 0;
   bit          model_loose = 0;      // the model has lost the write row and frame counts until rst_core_n
 
@@ -152,6 +155,7 @@ module foehn_roi_tb;
     high = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
     low = core_period - high;
     #(rng.range(0, 999) * core_period / 1000.0);
+    core_start = $realtime;
     forever begin
       clk_core = 1;
       #(high);
@@ -224,6 +228,7 @@ module foehn_roi_tb;
   // ISP PORT MONITOR
   longint beats_accepted = 0;
   bit     isp_ready_fell = 0;
+  real    line_end_time [longint];   // last beats of lines, by core_cycle
 
   always @(posedge clk_isp) begin
     if (monitor_on) begin
@@ -236,6 +241,7 @@ module foehn_roi_tb;
       end
       if (dut_isp_valid === 1'b1 && isp_ready === 1'b1) begin
         beats_accepted++;
+        if (dut_isp_eol === 1'b1) line_end_time[core_cycle] = $realtime;
         if (dut_rst_isp_n === 1'b1 && dut_rst_core_n === 1'b1)
           model.accept_beat(dut_isp_data, dut_isp_sof, dut_isp_eol, core_cycle);
       end
@@ -908,6 +914,7 @@ module foehn_roi_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.943;
     if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 3000;
+    if (!$value$plusargs("record_latency=%d", record_latency)) record_latency = RECORD_LATENCY;
     model = new();
     ready_rng = new(seed * 7 + 3);
     rng = new(seed);

@@ -154,6 +154,49 @@
     #(fall + length - $realtime);
   endtask
 
+  // RECORD LATENCY
+  // Records first to last - 1 of frames W beats wide, checked where the
+  // interface fixes their latency: the only passing tile of its tile row, tx
+  // at most W / 8 - 5, every earlier candidate recorded before the beat that
+  // completes the row or finished by its bounds, and det_ready high from
+  // that beat to the record.
+  // A beat whose clk_isp edge meets a clk_core edge is skipped, because the
+  // synchronizer may take it at either edge.
+  task automatic check_record_latency(int first, int last, int beats, string where, inout int checked);
+    for (int k = first; k < last; k++) begin
+      candidate_t candidate;
+      longint ready_cycle;
+      longint phase;
+      longint period;
+      bit idle;
+      if (record_index[k] < 0) continue;
+      candidate = model.candidates[record_index[k]];
+      if (candidate.tile_column > beats / 8 - 5 || candidate.free_content) continue;
+      if (!line_end_time.exists(candidate.complete_cycle)) continue;
+      if (record_index[k] > 0 && model.candidates[record_index[k] - 1].frame == candidate.frame &&
+          model.candidates[record_index[k] - 1].tile_row == candidate.tile_row) continue;
+      if (record_index[k] + 1 < model.candidates.size() && model.candidates[record_index[k] + 1].frame == candidate.frame &&
+          model.candidates[record_index[k] + 1].tile_row == candidate.tile_row) continue;
+      if (model.blocked_cycles(candidate.complete_cycle, record_cycle[k]) != 0) continue;
+      idle = 1;
+      for (int j = 0; j < record_index[k]; j++)
+        if (!model.candidates[j].dead && model.candidates[j].state != 1 &&
+            model.candidates[j].issue_bound + CANDIDATE_CYCLES_BOUND >= candidate.complete_cycle) idle = 0;
+      for (int j = 0; j < k; j++)
+        if (record_cycle[j] > candidate.complete_cycle) idle = 0;
+      if (!idle) continue;
+      period = longint'(core_period * 1000.0 + 0.5);
+      phase = longint'((line_end_time[candidate.complete_cycle] - core_start) * 1000.0 + 0.5) % period;
+      if (phase == 0) continue;
+      ready_cycle = record_cycle[k] - candidate.complete_cycle;
+      checked++;
+      if (ready_cycle != record_latency + candidate.tile_column)
+        fail($sformatf("%s: record frame %0d ty %0d tx %0d valid %0d core cycles after the last beat of its tile row, expected %0d + %0d",
+                       where, candidate.frame, candidate.tile_row, candidate.tile_column, ready_cycle, record_latency,
+                       candidate.tile_column));
+    end
+  endtask
+
   // CANDIDATE CYCLES
   // Record to record between adjacent candidates of one tile row, both
   // recorded, after the first two of the row, while the rest of the row
@@ -787,6 +830,8 @@
     foehn_levels level;
     int threshold;
     longint gap [2];
+    int widest;
+    int checked;
     power_up(100.0);
     standard_weights();
     level = tiles_lit(480, 32, '{0, 1, 58, 59, 116, 117, 118});
@@ -795,6 +840,7 @@
     send_frame(frame);
     wait_quiet(60000);
     check_counters("width 480");
+    widest = record_index.size();
 
     level = tiles_lit(64, 32, '{0, 1, 7, 13, 14});
     prepare(64, 32, level, frame, threshold, 5);
@@ -842,6 +888,27 @@
     send_frame(frame);
     finish_checks();
     check_counters("negative outputs");
+
+    // record latency, one tile in every other tile row
+    for (int k = 0; k < 2; k++) begin
+      int lines;
+      lines = k == 0 ? 100 : 96;
+      configure_geometry(64, lines);
+      level = dark_levels(64, lines);
+      light_tile(level, 0, 3 * k);
+      light_tile(level, 2, 3 - 2 * k);
+      light_tile(level, 4, 2);
+      prepare(64, lines, level, frame, threshold, 3);
+      set_threshold(threshold);
+      send_frame(frame, 0, 0);
+    end
+    finish_checks();
+    check_counters("record latency");
+    checked = 0;
+    check_record_latency(0, widest, 480, "positions", checked);
+    check_record_latency(widest, record_index.size(), 64, "positions", checked);
+    info($sformatf("record latency checked on %0d records", checked));
+    if (checked < 6) fail($sformatf("stimulus: record latency checked on %0d records, at least 6 expected", checked));
   endtask
 
   // RESET OF THE ISP PORT
