@@ -1,0 +1,167 @@
+F11: the ECO's spacing marker at its cause, stage margins from the flow's reports, release 1.2
+=============================================================================================
+
+F10 ended SIGNOFF OPEN on one M7 spacing marker between the root nets of
+``clk_isp`` and ``clk_reg`` (runs/f10_whole_signoff.rst). Its three earlier
+attempts all chose which trunk nets the ECO routes again. This record reads
+the marker to its cause, gives the fixes that went into one run, and that
+run's figures.
+
+The marker
+----------
+
+The routing check runs the detailed router's own checker on the sign-off's
+DEF of the routed nets, in which every wide trunk segment is written as its
+path and a rectangle of its drawn outline. On F10 it fires once:
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:clk_isp_root_clock net:clk_reg_root_clock
+        bbox = (4.0000, 118.0160) - (4.0320, 120.0320) on Layer M7
+
+The rule is the SPACINGTABLE of M7 in the technology LEF, at a parallel run
+length of 0: 0.032 um for wires up to 0.032 um wide and 0.072 um for wires of
+0.033 um and more. The LEF58 end-of-line and corner rules do not fire here.
+
+.. list-table:: The two shapes
+   :header-rows: 1
+
+   * - net
+     - M7 segment
+     - width
+     - x, um
+     - y, um
+     - line end in the window
+   * - ``clk_reg_root_clock``
+     - (3.920, 118.096) to (3.920, 135.056)
+     - 0.160
+     - 3.840 to 4.000
+     - 118.016 to 135.136
+     - bottom end, on its VIA67 down to the M6 wire from the root buffer
+   * - ``clk_isp_root_clock``
+     - (4.112, 78.032) to (4.112, 119.952)
+     - 0.160
+     - 4.032 to 4.192
+     - 77.952 to 120.032
+     - top end, on its VIA67 to the M6 wire east at y = 119.952
+
+Both are trunk-rule wires (0.160 um, 0.072 um spacing), side by side over a
+parallel run of 2.016 um with a gap of 0.032 um. Their centres are 0.192 um
+apart, three M7 pitches, where a gap of 0.072 um needs four.
+
+In F10's first detailed route (route.odb), ``clk_isp_root_clock`` ran at
+x = 4.112 up to y = 111.760 and jogged to x = 4.240 for its last 7.2 um, 0.160
+um from ``clk_reg_root_clock``. The ECO's first round destroyed its wires (one
+of the 19 trunk nets that it routed again beside touched nets) and the router
+drew it straight at x = 4.112.
+
+The router's checker, run on the ECO's database as the router wrote it, finds
+nothing in that window, nor with every net's dont-touch cleared, the top
+routing layer raised and the guides removed. Read from the sign-off's DEF it
+finds the marker. Reading the trunk nets back from a DEF that ``write_def``
+writes, paths only, still finds nothing. With a rectangle of each trunk
+segment's drawn outline added, as the sign-off writes it, it finds the marker.
+On F5's final database, whose four M6 markers lay between two ECO nets and
+the trunk net ``tree_clk_core_l4_112_clock``, the checker finds none of them
+as written and all of them with the outline rectangles.
+
+The router, reading a routed database, therefore takes a trunk-rule path to
+be narrower than the 0.16 um that is drawn and streamed, and neither its
+route nor its check keeps the 0.072 um of wide wires to it. It allows a
+0.16 um wire 0.032 um from a drawn 0.16 um wire (F10), or a minimum-width
+wire 0.032 um from it (F3 to F6). The LEF table forbids any gap under
+0.072 um next to a wire of 0.033 um or more. The first detailed route draws
+the trunk itself and keeps the spacing, which is why it never left a marker.
+
+Fixes in one run
+----------------
+
+- The ECO's route sessions give every trunk wire on M6 and M7 a patch of its
+  drawn outline, read back from a DEF of the trunk nets, before they route
+  (commit e9f7997). The router then sees the trunk as drawn. The ECO no
+  longer routes any trunk net again: the tree's cells and nets are held, so no
+  trunk net is ever touched.
+- Only the core clock's trunk takes the trunk rule. On F10 the ISP and
+  register clocks reached their registers at 139.6 and 88.9 ps at SS, with
+  port skew of 10.6 and 4.1 ps against 250 and 500 ps allowed, so a
+  minimum-width root wire costs them nothing that matters, and their wide
+  root wires by the west pins were where F10's marker lay.
+- The slew passes at global route repair to 35% below the limit (commit
+  5124b9f), so that the detailed route leaves the ECO no slew miss. On F10
+  the ECO found 14 pins between 322 and 351 ps, and nothing else, at its
+  first round. Their routed slew was 1.27 to 1.44 times their global-route
+  slew. Of the 136 pins over 280 ps once routed, the worst ratio was 1.45, on
+  nets of 70 to 104 loads behind BUFx24 and BUFx10 drivers, and 1 - 1/1.45 is
+  31%. On F10's global routes 1,804 pins on 228 nets lie above 65% of the
+  limit, against none above 80%.
+- The trunk rule keeps 0.072 um of spacing. It is the table's entry for wide
+  wires, and the router keeps it wherever it draws the trunk itself.
+
+Trial on F10's routed database
+------------------------------
+
+E3 is F10's route.odb through the ECO of commit e9f7997 alone, at 4 threads,
+before F11 reached its ECO. F10's first round had routed 80 nets again, 19 of
+them trunk nets beside touched nets and 2 beside new global routes; E3's
+first round routed 61 and no trunk net, with 427 outline patches on the 31
+trunk nets of F10.
+
+Both rounds routed without a router marker. The first found F10's 14 slew
+misses and no timing miss, the second 13 slew misses and one hold endpoint at
+-1.7 ps, and after them nothing was left, with clk_core's insertion at
+309.1 ps and skew at 43.9 ps at SS (F10: 307.9 and 44.3 ps, with its trunk
+nets routed again). The second round found the first round's patches and
+added none. ``signoff run --only routing`` on E3's database passed, 6 of 6
+items, where F10's ECO had left one marker:
+
+::
+
+    PASS  routing      6 of 6 items passed, 1196 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Stage margins from the flow's reports
+-------------------------------------
+
+Commit 6eb8d01 moves the three readings of f3421ee into the flow. The
+constraints before the tree carry 108 ps of setup uncertainty, 28 ps and the
+tree's 80 ps sink window (Foehn-ROI plan, Uncertainty and OCV). The synthesis
+timing stage (``make synth-timing``, ``flow/synth_timing.tcl``) gives every
+net the wire load by load count of ``flow/tech/wire_load.tcl``. Synthesis,
+placement and global route write every endpoint's setup slack at SS, and the
+global-route stage writes the tree stage's on its first global route, before
+it repairs. ``scripts/stage_margins.tcl`` now times only the routed database
+and reads those four reports.
+
+The table holds F10's fit under these readings plus 10 ps as the predicting
+margins, and F10's repair margins apart. Read on F10's own databases, the
+flow's new reports gave the same fit as f3421ee's readings (synthesis 260,
+340 and 400 ps by class, placement 0, 255 and 250), and the committed table
+left at most 10.0 ps of optimism there. F11 is the first run on which the
+table was not fitted.
+
+- Seen to fail: a missing report stops the check ("../reports/missing.tsv
+  does not exist").
+
+Mutant 99
+---------
+
+The Foehn-ROI interface (Detection port, Record latency) now gives a record's
+latency as exactly 1,741 + tx core cycles after the ``clk_isp`` edge of the
+last beat of its tile row, when the tile is its row's only passing tile, tx
+is at most ``FRAME_BEATS`` / 8 - 5, every earlier candidate's record has been
+taken and ``det_ready`` is high. The ``positions`` run checks every record
+that meets these conditions at the ports, six in two 64-beat frames, and
+fails if fewer are checked.
+
+- With ``+record_latency=1742`` all six fail ("record frame 4 ty 0 tx 0 valid
+  1741 core cycles after the last beat of its tile row, expected 1742 + 0").
+- Mutant 99 delays all six by 4 cycles, and ``signoff run --only
+  bench,mutants`` at commit 0df3f72 reports it caught by ``test=positions``:
+  93.3% of all mutants (28 of 30) and 95.0% in control (19 of 20, was 90.0%).
+  Mutant 104 survives with its proof (formal/), and 5 and 26 as before.
+- Mutants 91, 97 and 106 were caught on F10 and hang now, and 8 and 110 hung
+  and are caught now. Both count as caught.
+- The bench's runs took 54 s in all, against the 40 s that the command's note
+  asks; ``positions`` grew from about 3.4 to 4.3 s of simulation.
+

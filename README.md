@@ -108,15 +108,14 @@ repository; `make tech` writes run-time copies into build/.
     make signoff            # the whole flow and the sign-off run (hours)
     make views              # hand-off views from the final database, each read back by its tool
 
-CI runs the flow through global placement, legalized without repair
-(`make ci-place`), and the floorplan check, `signoff run --early` and the scan
-shift on that database. A dry run of .ci/run at commit f5903dd, on a fresh
-clone with an empty HOME, took 1,840 s (aba9a29: 1,740 s): global placement
-1,143 s of a 1,560 s flow to placement, with the function checks (730 s)
-beside it, and the floorplan check, the early sign-off run and the scan
-shift 280 s after it. For its last minutes it ran
-beside one flow run at 7 threads. That is still over the 20 minutes that CI
-aims at; the timing-driven global placement is most of it.
+CI runs the flow through global placement, legalized without repair and
+placed without timing weights (`make ci-place`), and the floorplan check,
+`signoff run --early` and the scan shift on that database. A dry run of
+.ci/run at commit 0df3f72, on a fresh clone with an empty HOME, took 969 s
+(f5903dd: 1,840 s), beside a flow run at 12 threads: synthesis 259 s and
+global placement 254 s of a 718 s flow to placement, with the function checks
+(819 s) beside it, and the floorplan check, the early sign-off run and the
+scan shift 251 s after it.
 
 Stages key on the content of their inputs, save a database in build/flow, and
 restart from the stage that changed. THREADS pins the thread count (default 8).
@@ -144,12 +143,9 @@ ones marked with a star after the GDS, beside the sign-off command.
   OpenRCX extraction on nets over 50 um and fits per-layer R and C factors.
   scripts/correlation_study.py splits the difference into its terms and tries
   coupling from global-route congestion.
-- scripts/stage_margins.tcl (*) compares each stage's slack, after its margin,
-  with the routed, extracted slack on the 200 worst endpoints. It reads
-  synthesis and placement with the tree's planned sink window as extra clock
-  uncertainty, synthesis with a wire load by load count (scripts/wire_load.tcl,
-  fitted by scripts/net_wire_caps.tcl and scripts/fit_tables.py), and the
-  tree stage on a global route of its database.
+- scripts/stage_margins.tcl (*) compares each stage's own report of setup
+  slack, after its margin, with the routed, extracted slack on the 200 worst
+  endpoints (doc/technology.rst, Stage margins).
 - formal/ (*, make formal) proves that mutants 5 (for the allowed FRAME_BEATS
   values), 26 and 104 of the sign-off draw leave the ports unchanged; each
   proof has tasks with a change that reaches the ports, which must fail.
