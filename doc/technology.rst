@@ -6,13 +6,13 @@ Foehn-ROI is built on the ASAP7 kit as the OpenROAD flow scripts install it
 threshold flavours and the kit's fakeram macros. These notes give the choices
 that we made on top of the kit, with the figures of the run that backs each
 one, so that a later block can start from them. Every figure here names its
-run. Most come from run F6, the routed layout of release 1.1 with both ECO
-rounds and the drive swap (Runs, and F6: trunk nets routed again beside new
-global routes), or from run F4, whose stages F6 shares up to detailed routing
-(Runs, and F4 and F5: scan enables repaired at global route, two ECO rounds,
-drive swap). A few studies have only been made on run F1, the
-frozen RTL routed to GDS without the ECO (Runs, and F1: whole sign-off), and
-their figures are marked as F1's.
+run. The latest is run F11, the whole flow of release 1.2 from an empty build
+folder (Runs, and F11: the ECO's spacing marker at its cause, stage margins
+from the flow's reports, release 1.2). Older figures come from run F6, the
+routed layout of release 1.1, or from run F4, whose stages F6 shares up to
+detailed routing. A few studies have only been made on run F1, the frozen RTL
+routed to GDS without the ECO (Runs, and F1: whole sign-off), and their
+figures are marked as F1's.
 
 Kit files and corners
 ---------------------
@@ -93,16 +93,22 @@ Layers
    * - M8 and M9
      - supply mesh only, whose M9 straps are the block's supply pins
 
-The clock trunk nets carry a rule of 0.16 um width and 0.072 um spacing on M6
-and M7 (``flow/cts.tcl``). The deck forbids a width that is an even multiple
-of the minimum on those layers (M6.W.3 and M7.W.3), and 0.16 um is the
-narrowest wide width that the layers' width table allows. Run F1 still drew
-the trunk at double width and had 87 and 8 markers from it, while run F6's
-sign-off passes its drc check on 107 of the die's 532 windows. An ECO's
-detailed route can draw two of these wires 0.032 um apart at a line end,
-where the LEF's spacing table asks 0.072 um, without reporting it: run F6's
-ECO routed two trunk nets again side by side and left one such marker, which
-only sign-off's routing check found.
+The core clock's trunk nets carry a rule of 0.16 um width and 0.072 um
+spacing on M6 and M7 (``flow/cts.tcl``). The deck forbids a width that is an
+even multiple of the minimum on those layers (M6.W.3 and M7.W.3), and 0.16 um
+is the narrowest wide width that the layers' width table allows. Run F1 still
+drew the trunk at double width and had 87 and 8 markers from it. The ISP and
+register clocks have minimum-width roots, since they have hundreds of ps of
+port-skew room.
+
+The detailed router, reading a routed database, takes a trunk-rule wire to
+be narrower than the 0.16 um that is drawn, so an ECO's route and its check
+keep only the narrow-wire spacing of 0.032 um to it, where the LEF's spacing
+table asks 0.072 um next to any wire over 0.033 um. Runs F4 to F10 left one
+to four such markers, which only the sign-off's routing check found. The ECO
+gives every trunk wire a patch of its drawn outline before it routes
+(``flow/eco.tcl``), and routes no trunk net again. Run F11's routing check
+passes with no marker, and its drc check on 107 of the die's 532 windows.
 
 pdngen's default via arrays break the deck's spacing between M6 and M7 and
 between M8 and M9. We connect M6 to M7 with a cut pitch of 0.078 um and M8 to
@@ -119,9 +125,8 @@ Taps, fillers, decaps and macros are not counted, since none of them has a
 flavour choice. Every stage that repairs timing checks the share
 (``check_slvt_share``) and stops above the limit.
 
-Run F6 uses SLVT for 0.37% of its instances (324 of 88,682), read by the drive
-swap stage on the final netlist. One of them is the flop that the drive swap moved
-from LVT to SLVT.
+Run F11 uses SLVT for 0.53% of its instances (477 of 90,252), read by the
+drive swap stage on the final netlist, which swapped none (F6: 0.37%).
 
 Clock tree cells
 ----------------
@@ -250,9 +255,8 @@ Correlation with extraction
 
 We compare the Elmore delay from driver to each load after global routing
 with the OpenRCX extraction of the routed layout, on the nets over 50 um. The
-target is 90% of those nets with every load within 10%. Run F6 has 4,232 such
-nets, of which 4,166 are matched by name at global routing, and run F1 had
-4,264, all matched.
+target is 90% of those nets with every load within 10%. Run F11 has 4,213
+matched nets, run F6 4,166 of its 4,232, and run F1 4,264, all matched.
 
 .. list-table:: Nets with every load within 10%
    :header-rows: 1
@@ -260,21 +264,26 @@ nets, of which 4,166 are matched by name at global routing, and run F1 had
    * - estimate
      - run F1
      - run F6
+     - run F11
    * - the table above
      - 22.9%
      - 23.0%
+     - 24.3%
    * - per-layer R and C fitted to the routed totals
      - 19.6%
      - 18.4%
+     - 20.3%
    * - coupling taken from each route's global-route congestion
      - 35.7%
+     - not run
      - not run
    * - a factor fitted to each net alone (bound)
      - 70.1%
      - not run
+     - not run
 
-The target is still missed. Run F6 puts 23.0% of the nets within 10% with the
-table above, and the best figure so far is the 35.7% of the coupling estimate
+The target is still missed. Run F11 puts 24.3% of the nets within 10% with
+the table above (33.1% by the latest load), and the best figure so far is the 35.7% of the coupling estimate
 on run F1. The fitted totals agree with extraction within a few percent on
 every layer, so the spread lies inside the nets. On run F1 coupling was 59% of
 the extracted capacitance, and it depends on the neighbouring wires, which a
@@ -409,11 +418,46 @@ gate-enable repair margin exceeds the register margin.
      - 40
      - 55, 10, 40
 
+Run F11 is the first that the table was not fitted to. Synthesis stays
+within the target, at 19.5 ps, and three stages miss it: placement by 18.2 ps
+on the enables of clock-gate copies, whose fit rose from 255 ps on F10 to
+285 ps, and the tree stage and global route by 1.2 ps. The 10 ps allowed for
+the spread between runs was too little for the gate enables before the tree,
+where one enable net drives one gate that the tree stage replaces with about
+ten copies. F11's fit is in ``runs/tables/margins_f11.tcl``, and a table of
+the larger of the F10 and F11 fits plus 10 ps has not been run.
+
+.. list-table:: Most optimistic endpoint, ps, on F11 (limit 20)
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - gate enables
+     - F11 fit (registers, gates)
+   * - synthesis
+     - -51.6
+     - 19.5
+     - 200, 350
+   * - placement
+     - 0.8
+     - 38.2
+     - 0, 285
+   * - clock tree
+     - 19.6
+     - 21.2
+     - 15, 15
+   * - global route
+     - 21.2
+     - 5.6
+     - 20, 0
+
+No memory input was among F11's 200 worst endpoints.
+
 The readings make each stage pessimistic on most endpoints. At synthesis, a
 wire load slows the many short arithmetic paths more than the few die-wide
 control nets that it is meant for, because synthesized cells are sized for no
-wire and placement's repair upsizes them. On F10 the mean endpoint of
-synthesis read 364.4 ps below routed slack after the older table's margin.
+wire and placement's repair upsizes them. On F11 the mean endpoint of
+synthesis reads 239.5 ps below routed slack after its margin.
 
 Earlier readings
 ~~~~~~~~~~~~~~~~

@@ -165,3 +165,124 @@ fails if fewer are checked.
 - The bench's runs took 54 s in all, against the 40 s that the command's note
   asks; ``positions`` grew from about 3.4 to 4.3 s of simulation.
 
+Run F11
+-------
+
+F11 is ``make signoff SIGNOFF_ARGS=--record THREADS=12`` on a clean checkout
+of commit d8a1ce0 with an empty build folder, and the checkout stayed as it
+was until the run ended. Every stage was built in this run. The flow took
+2 h 55 min to the GDS and 3 h 53 min with the sign-off run and own checks.
+The run from the previous commit 0df3f72 was stopped in synthesis and
+started again at d8a1ce0, which takes the routing row out of signoff/pending:
+F10's first detailed route had passed the routing check with nothing failing
+but that row (``signoff run --only routing`` on F10's route.odb).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F10
+     - F11
+   * - trunk nets under the trunk rule
+     - 31
+     - 26 (clk_core only)
+   * - placement, setup at SS, ps (uncertainty)
+     - -47.3 (28 ps)
+     - -129.3 (108 ps)
+   * - tree stage: insertion, skew at SS in the placement estimate, ps
+     - 
+     - 315.2, 31.6
+   * - global route before repair: setup, hold, ps
+     - -35.4, -11.9
+     - -37.2, -14.0
+   * - global route: slew passes, nets
+     - 40, 12 (20% margin)
+     - 58, 18 (35% margin)
+   * - global route: setup, hold after repair, ps
+     - +53.6, +10.2
+     - +46.6, +10.0
+   * - ECO round 1: slew misses, timing misses
+     - 14, none
+     - none, none ("nothing to repair")
+   * - ECO and drive swap
+     - 2 rounds, 100 nets routed again
+     - routed database written unchanged, no swap
+   * - after the ECO: insertion, skew at SS, ps
+     - 307.9, 44.3
+     - 321.1, 47.5
+   * - sign-off
+     - OPEN, 27 passed, routing open
+     - PASS, 28 passed
+   * - routing check
+     - 1 M7 marker
+     - 6 of 6 items pass, no marker
+   * - setup SS, hold FF, hold TT, ps
+     - +38.9, +4.5, +15.3
+     - +23.2, +6.5, +15.0
+   * - worst slew at SS, ps (limit 320); clock-pin slew at TT
+     - 312.9; 51.0
+     - 270.1; 55.5
+   * - IR drop VDD, VSS; power
+     - 2.05%, 2.23%; 104.5 mW
+     - 2.05%, 2.23%; 105.4 mW
+   * - wire length, um; SLVT share
+     - 799,384; 1.47%
+     - 808,339; 0.53%
+   * - mutants, all and control
+     - 93.3%, 90.0%
+     - 93.3%, 95.0%
+   * - wire-delay correlation, every load and latest load within 10%
+     - 23.0%, 32.3%
+     - 24.3%, 33.1% (4,213 nets)
+   * - stage margins, most optimistic, ps
+     - -94.9, -48.9, -26.8, 9.3 (older table, script's readings)
+     - 19.5, 38.2, 21.2, 21.2 (new table, flow's reports)
+
+The sign-off's last line:
+
+::
+
+    SIGNOFF PASS foehn_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` still exits with an error, because two own checks miss
+their targets:
+
+::
+
+    CORRELATION MISSED: 24.3% of 4213 nets within 10%, target 90%
+    MARGINS MISSED: a stage is more than 20 ps optimistic
+
+Routed setup fell from +38.9 to +23.2 ps with the same repair margins. The
+worst path now runs from ``u_proposal.head[16]_reg`` to
+``u_proposal.assembly[23]_reg``, and global-route setup was already 7.0 ps
+lower than F10's after repair, on a placement made with 108 ps of setup
+uncertainty.
+
+Stage margins on F11
+~~~~~~~~~~~~~~~~~~~~
+
+F11 is the first run that the table was not fitted to, and three stages miss
+the target by 1.2 to 18.2 ps:
+
+::
+
+    stage          matched  margin  max optim.    mean  over  fitted  worst endpoint
+    synthesis          200     270        19.5  -239.5     0     350  u_classifier_lane_group_2_u_group_gate_u_icg_copy_48/ENA
+    placement          200      10        38.2   -79.1     8     285  u_classifier_lane_group_2_u_group_gate_u_icg_copy_48/ENA
+    clock_tree         200      15        21.2   -28.9     1      15  _126452__copy_1/ENA
+    global_route       200      15        21.2   -15.4     3      20  u_proposal.assembly[86]_reg/D
+
+- Placement misses on the gate-enable class. The enables of 25 gate copies
+  are among the 200 worst endpoints (23 on F10), and F11's own fit for them
+  is 285 ps where F10's was 255 ps. Before the tree an enable net drives one
+  gate, and the tree stage gives the core clock's 91 gates 921 copies, about
+  ten each, with their wires. The
+  10 ps allowed for the spread between runs was too little for this class.
+- The tree stage and global route miss by 1.2 ps, on a gate-copy enable and
+  on a proposal register.
+- No memory input is among the 200 worst endpoints on F11 (4 on F10).
+- F11's fit is in ``runs/tables/margins_f11.tcl``. The larger of the F10 and
+  F11 fits plus 10 ps would give 295 ps for gate enables at placement and
+  30 ps for registers at global route. That table has not been run, since it
+  changes every stage's inputs and needs another whole run.
+

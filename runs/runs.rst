@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow that decided something. Setup is at SS with 5%
 OCV and hold at FF. The figures are plain slack; the stage margins of
 flow/tech/margins.tcl are what repair keeps above zero at each stage.
-Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
+Synthesis rows use ideal clocks and no wires.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +243,24 @@ Synthesis rows use ideal clocks and no wires (flow/synth_timing.tcl).
      - 0
      - 1 spacing marker (sign-off routing)
      - every stage built in this run; insertion 307.9 ps, skew 44.3 ps at SS; electrical passes; sign-off OPEN on routing alone (1 M7 marker, as F7 and F9); stage margins met (-94.9, -48.9, -26.8, 9.3 ps)
+   * - E3
+     - 81549ae (flow e9f7997)
+     - F10's routed database through the new ECO alone
+     - 
+     - 
+     - 
+     - 
+     - none (sign-off routing, 6 of 6)
+     - two rounds, 61 and 13 nets routed again, no trunk net, 427 outline patches; F10's 14 slew misses mended
+   * - F11
+     - 81549ae (flow d8a1ce0)
+     - whole flow from an empty build folder, GDS, sign-off; release 1.2
+     - +23.2
+     - 0
+     - +6.5
+     - 0
+     - none (sign-off routing, 6 of 6)
+     - the ECO had nothing to repair; insertion 321.1 ps, skew 47.5 ps at SS; SIGNOFF PASS with 28 checks passed; stage margins missed (19.5, 38.2, 21.2, 21.2 ps) and wire-delay correlation missed (24.3%)
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -335,3 +353,11 @@ flow from an empty build folder (runs/f10_whole_signoff.rst). Both passed
 every sign-off check but routing, which stays open on F7's M7 marker, and
 both met the stage-margin target with the readings of
 runs/f7_stage_estimates.rst.
+
+E3 runs F10's routed database through the ECO of commit e9f7997, which gives
+the trunk wires a patch of their drawn outline before it routes and routes no
+trunk net again. F11 is the whole flow of commit d8a1ce0 from an empty build
+folder, with that ECO, slew passes to 35% below the limit at global route,
+the trunk rule on the core clock alone and the stage reports that the stage
+margins are read from (runs/f11_release.rst). Its sign-off passes, and the
+two own targets that it misses stay in signoff/pending.
