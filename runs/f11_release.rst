@@ -286,3 +286,36 @@ the target by 1.2 to 18.2 ps:
   30 ps for registers at global route. That table has not been run, since it
   changes every stage's inputs and needs another whole run.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit d8a1ce0 and F11's layout. On F11's build folder and
+checkout:
+
+- ``signoff run signoff/foehn_roi.toml --release -j 14 --out
+  build/signoff/release`` took 2,899 s and passed:
+
+  ::
+
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS foehn_roi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- ``make views VIEWS_THREADS=4`` and ``make views-tables RUN_NAME=F11``,
+  beside F11's sign-off run: every view was read back by its tool ("VIEWS
+  CHECK PASSED: every view read by its tool, the models compared at ss, tt and
+  ff"). doc/integration.rst takes its clock, pin, port and model tables from
+  them.
+
+What was not run or stays open:
+
+- The release is not signed off on two own targets, the wire-delay
+  correlation (24.3%) and the stage margins (38.2 ps at placement), which
+  stay in signoff/pending.
+- No whole run has routed an ECO change beside the trunk since the outline
+  patches, because F11's ECO had nothing to repair. E3 is the only run of the
+  patched ECO, on F10's database.
+- The margin table that takes the larger of the F10 and F11 fits has not
+  been run.
+- The DRC deck ran on 107 of the die's 532 windows, the sign-off's own
+  sample.
+

@@ -260,7 +260,7 @@ Synthesis rows use ideal clocks and no wires.
      - +6.5
      - 0
      - none (sign-off routing, 6 of 6)
-     - the ECO had nothing to repair; insertion 321.1 ps, skew 47.5 ps at SS; SIGNOFF PASS with 28 checks passed; stage margins missed (19.5, 38.2, 21.2, 21.2 ps) and wire-delay correlation missed (24.3%)
+     - the ECO had nothing to repair; insertion 321.1 ps, skew 47.5 ps at SS; SIGNOFF PASS with 28 checks passed, and the release run SIGNOFF PASS with 29 (record 18 of 18); stage margins missed (19.5, 38.2, 21.2, 21.2 ps) and wire-delay correlation missed (24.3%)
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate

@@ -10,54 +10,62 @@ request/acknowledge register port. It is one flat block on ASAP7 with 14 SRAM
 macros, built with our own Yosys and OpenROAD Tcl flow at 943 ps in the core
 clock.
 
-![routed layout](runs/final.png)
+![routed floorplan: macros, placed cells, the clock trunk in yellow, pins](runs/final.png)
 
-**The block is not signed off.** Run F10, the whole flow from an empty build
-folder with the ECO stage (runs/f10_whole_signoff.rst), ended SIGNOFF OPEN
-with 27 checks passed and none failed. Routing stays open on one M7 spacing marker between
-the root nets of clk_isp and clk_reg, which the ECO routed again. It has had
-three different attempts (26, 4 and 1 markers) and stays in signoff/pending
-with its best figure, as does the own target for the global-route wire-delay
-correlation. Every other own check passes, the stage margins among them.
+**The sign-off command gives SIGNOFF PASS, and the block is not signed off
+on two own targets.** Run F11, the whole flow of commit d8a1ce0 from an empty
+build folder (runs/f11_release.rst), ended SIGNOFF PASS with 28 checks
+passed, routing among them, and release 1.2 is that layout, whose release
+run passes the release bars too (29 checks passed). Two own checks
+miss their targets and stay in signoff/pending: the global-route wire-delay
+correlation (24.3% of nets within 10% against 90%, best 35.7% on F1 after
+three attempts), because coupling to neighbouring wires, which a global route
+cannot see, is most of the extracted capacitance, and the stage margins
+(38.2 ps optimistic at placement against 20 ps), because the enables of
+clock-gate copies needed 30 ps more margin on F11 than on F10, to which the
+table was fitted. The routed layout with its wires is in
+runs/final_routing.png.
 
 ## Targets and results
 
-Figures come from run F10 and its sign-off, recorded in runs/signoff.csv,
-unless another run is named. F10 built every stage; its flow inputs up to
-detailed routing are those of commit 85ae639, and the drive swap stage,
-finish, GDS, sign-off and own checks ran at commit f3421ee. F5 is release 1.0
-and F6 release 1.1. The runs are recorded in runs/runs.rst.
+Figures come from run F11 and its sign-off, recorded in runs/signoff.csv,
+unless another run is named. F11 is commit d8a1ce0; later commits change
+only documents and records. The runs are recorded in runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F10 sign-off, bench |
-| testbench, 12 runs | all pass | 17 of 17 items | F10 sign-off, bench |
-| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F10 sign-off, gatesim |
-| line and branch coverage | 90% | pass (3 of 3 items) | F10 sign-off, coverage |
-| mutants caught | 85% of all, 70% in control | 93.3% and 90.0% | F10 sign-off, mutants |
-| logic cells | about 50,000 (ceiling 100,000) | 68,033 | F4 synthesis |
-| final netlist against the RTL | proved | proved, no point left | F10 sign-off, rtl |
-| core clock 943 ps, setup at SS | WNS >= 0 | +38.9 ps (42 of 42 slack items pass) | F10 sign-off, slack |
-| hold at FF and TT | >= 0 | +4.5 ps at FF, +15.3 ps at TT | F10 sign-off, slack |
-| slew and capacitance | Liberty and SDC limits | pass (13 of 13 items), worst slew 312.9 ps against 320 at SS | F10 sign-off, electrical |
-| clock-pin slew at TT | at most 60 ps | 51.0 ps (22 of 22 items pass) | F10 sign-off, clocks |
-| core insertion delay | at most 350 ps | 307.9 ps at SS, 242.0 at TT, 204.9 at FF | F10, scripts/check_clock.tcl |
-| core skew | at most 80 ps | 44.3 ps at SS, 37.2 at TT, 36.4 at FF | F10, scripts/check_clock.tcl |
-| 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.64% | F4 floorplan |
-| SLVT share | at most 35% | 1.47% (1,303 of 88,687 instances) | F10, drive swap stage |
-| static IR drop per rail | at most 3% | 2.23% at worst (VSS) | F10 sign-off, ir |
-| DRC | clean | clean on the 107 windows drawn | F10 sign-off, drc |
-| routing | no marker | 1 M7 spacing marker between two root clock nets (F3: 26, F4: 4, F6: 1, F7 and F9: 1) | F10 sign-off, routing |
-| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F10 sign-off |
-| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | 23.0% (32.3% by latest load); best 35.7%, three attempts | F10 and F1, scripts/correlate_wires.tcl |
-| stage margins | at most 20 ps optimistic | met: -94.9, -48.9, -26.8 and 9.3 ps at synthesis, placement, clock tree and global route (the most optimistic endpoint of each) | F10, scripts/stage_margins.tcl |
-| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F10 |
-| four-state after reset | no unknown control output | none unknown | F10 |
+| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F11 sign-off, bench |
+| testbench, 12 runs | all pass | 17 of 17 items | F11 sign-off, bench |
+| record latency at the detection port | 1,741 + tx core cycles (Foehn-ROI interface, Record latency) | 6 of 6 records exact | F11 sign-off, bench (`positions`) |
+| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F11 sign-off, gatesim |
+| line and branch coverage | 90% | 99.7% and 98.8% | F11 sign-off, coverage |
+| mutants caught | 85% of all, 70% in control | 93.3% and 95.0% | F11 sign-off, mutants |
+| logic cells | about 50,000 (ceiling 100,000) | 68,033 | F11 synthesis |
+| final netlist against the RTL | proved | proved, no point left | F11 sign-off, rtl |
+| core clock 943 ps, setup at SS | WNS >= 0 | +23.2 ps (42 of 42 slack items pass) | F11 sign-off, slack |
+| hold at FF and TT | >= 0 | +6.5 ps at FF, +15.0 ps at TT | F11 sign-off, slack |
+| slew and capacitance | Liberty and SDC limits | pass (13 of 13 items), worst slew 270.1 ps against 320 at SS | F11 sign-off, electrical |
+| clock-pin slew at TT | at most 60 ps | 55.5 ps (22 of 22 items pass) | F11 sign-off, clocks |
+| core insertion delay | at most 350 ps | 321.1 ps at SS, 250.9 at TT, 211.1 at FF | F11, scripts/check_clock.tcl |
+| core skew | at most 80 ps | 47.5 ps at SS, 41.2 at TT, 39.2 at FF | F11, scripts/check_clock.tcl |
+| 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.64% | F11 floorplan |
+| SLVT share | at most 35% | 0.53% (477 of 90,252 instances) | F11, drive swap stage |
+| static IR drop per rail | at most 3% | 2.23% at worst (VSS) | F11 sign-off, ir |
+| DRC | clean | clean on the 107 of 532 windows drawn, 258 rules | F11 sign-off, drc |
+| routing | no marker | none (6 of 6 items pass; F3: 26, F4: 4, F6, F7, F9 and F10: 1) | F11 sign-off, routing |
+| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F11 sign-off |
+| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | missed: 24.3% (33.1% by latest load); best 35.7%, three attempts | F11 and F1, scripts/correlate_wires.tcl |
+| stage margins | at most 20 ps optimistic | missed: 19.5, 38.2, 21.2 and 21.2 ps at synthesis, placement, clock tree and global route (the most optimistic endpoint of each) | F11, scripts/stage_margins.tcl |
+| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F11 |
+| four-state after reset | no unknown control output | none unknown | F11 |
 
 The wire-delay target is missed after three attempts, and stays open with its
-best figure: coupling to neighbouring wires, which a global route cannot see,
-is 59% of the extracted capacitance, and even a factor fitted to each net
-alone brings only 70.1% of the nets within 10%.
+best figure: coupling to neighbouring wires is 59% of the extracted
+capacitance, and even a factor fitted to each net alone brings only 70.1% of
+the nets within 10%. The stage margins met the target on F10 with the
+readings that the flow's reports now carry, and miss it on F11, the first run
+that their table was not fitted to. F11's own fit is in
+runs/tables/margins_f11.tcl.
 
 ## Releases
 
@@ -65,18 +73,17 @@ alone brings only 70.1% of the nets within 10%.
 |---|---|---|---|
 | 1.0 | add46dc | F5 (`make signoff SIGNOFF_ARGS=--record THREADS=10` on F4's stage outputs) | `signoff run signoff/foehn_roi.toml --release`: SIGNOFF FAIL, 28 checks passed (record 18 of 18 figures against runs/signoff.csv), routing failed on the four M6 spacing markers |
 | 1.1 | 2998167 | F6 (`make signoff SIGNOFF_ARGS=--record THREADS=8` on F4's stage outputs to detailed routing) | `signoff run signoff/foehn_roi.toml --release -j 6`: SIGNOFF FAIL, 28 checks passed (record 18 of 18), routing failed on one M6 spacing marker |
+| 1.2 | d8a1ce0 | F11 (`make signoff SIGNOFF_ARGS=--record THREADS=12`, the whole flow from an empty build folder) | `signoff run signoff/foehn_roi.toml --release -j 14`: SIGNOFF PASS, 29 checks passed (record 18 of 18 figures against runs/signoff.csv) |
 
-Neither release is signed off. The open items of 1.1 were the routing marker,
-the wire-delay correlation and the stage margins in signoff/pending. The
-hand-off views of F6 (`make views`, `make views-tables RUN_NAME=F6`) were read
-back by their tools and passed, and doc/integration.rst takes its figures from
-them. Release 1.1 changes the ECO (905ffa2) against 1.0, and has setup at
-+8.5 ps where 1.0 has +2.2 ps. Later commits change CI's placement target
-(aba9a29), the margin summary (d9c9c8d), the stage margins (f5903dd), the
-slew passes at global route (fb7fe75, 9790745), the stage readings of the
-margin check and the drive swap (f3421ee) and the documents. F10 is not a
-release yet: no release run and no hand-off views have been made from it, so
-doc/integration.rst and the views stay F6's.
+Release 1.2 is the first whose sign-off run passes. It is not signed off on
+the wire-delay correlation and the stage margins above. The hand-off views of
+F11 (`make views`, `make views-tables RUN_NAME=F11`) were read back by their
+tools and passed, and doc/integration.rst takes its figures from them and
+from F11's sign-off. Against 1.1, release 1.2 routes the ECO against the
+trunk's drawn outline and never routes a trunk net again, puts only the core
+clock's trunk under the trunk rule, repairs slews at global route to 35%
+below the limit, reads the stage margins from the flow's own reports, and
+specifies and checks the record latency at the detection port.
 
 ## Layout of the repository
 
@@ -105,7 +112,7 @@ repository; `make tech` writes run-time copies into build/.
 
     bash .ci/run            # the test command: function checks, four-state, mutant proofs, flow through global placement, scan shift
     make place              # technology setup, synthesis, floorplan, power grid, placement
-    make signoff            # the whole flow and the sign-off run (hours)
+    make signoff            # the whole flow, synthesis timing, the sign-off run and the own checks (about four hours at 12 threads)
     make views              # hand-off views from the final database, each read back by its tool
 
 CI runs the flow through global placement, legalized without repair and
@@ -167,30 +174,26 @@ now shows.
 
 See signoff/pending for every open item with its figure.
 
-- On F7, four write-data nets of row-buffer bank 3 ended over the slew limit
-  (383 to 620 ps against 320), through wire buffers that the tree stage's
-  repair_design had placed east of banks 4 and 5. The global-route stage now
-  repeats repair_design after its timing repair while a miss is left
-  (9790745), and on F9 and F10 two passes left none, the ECO left none, and
-  electrical passed.
-- The ECO routes trunk nets again beside the nets that it changes, and a
-  trunk wire so routed beside another one left F6's M6 marker and the M7
-  marker of F7, F9 and F10, which the detailed router does not report.
-  Routing the trunk nets again added 8.7 ps to F6's insertion delay in its first round. On F4 and
-  F6 the first round of the ECO stopped twice with DRT-1231 on a scan enable
-  pin and routed on the third attempt (110 minutes at 8 threads), while F7's
-  ECO routed each round at once (62 minutes at 12 threads).
+- The detailed router, reading a routed database, takes a wire of the trunk
+  rule narrower than the 0.16 um that is drawn, so an ECO's route and its
+  check keep no wide-wire spacing to it. That left F6's M6 marker, F5's four
+  and the M7 marker of F7, F9 and F10. The ECO now gives every trunk wire a
+  patch of its drawn outline before it routes (runs/f11_release.rst), and on
+  F10's routed database that ECO passed the routing check. On F11 the ECO had
+  nothing to repair, so no run has yet routed an ECO change beside the trunk
+  in a whole flow.
+- The slew passes at global route repair to 35% below the limit, from F10's
+  worst ratio of routed to global-route slew (1.45). A net whose ratio is
+  higher would still end over the limit, and the ECO and the drive swap
+  stage take such pins.
 - repair_design judges a net by its driver's slew, so a long net from a weak
   driver can stay over the limit at a far load. The drive swap stage mends
   such pins without routing where a faster flavour of the driver is enough,
   and leaves a slew that the wire sets, as on F7's write-data nets.
-- The stage margins meet the target on F10 because each stage is now read
-  with what it cannot see (the tree's planned 80 ps sink window before the
-  tree, a wire load by load count at synthesis, global routes at the tree
-  stage), and these readings make each stage pessimistic on most endpoints:
-  synthesis reads 364.4 ps below routed slack, after its margin, on the
-  mean endpoint. The table's values are still the F4 and F6 fits of the
-  older reading, and fitting them again changes every stage's inputs, which
-  needs another whole run (doc/technology.rst, Stage margins).
-- Mutant 99 survives with neither a test nor a proof, since it only delays
-  records by three or four cycles, which the specification does not bound.
+- The stage margins were fitted to F10 and miss the target on F11 by up to
+  18.2 ps at placement, on the enables of clock-gate copies, whose fit rose
+  from 255 to 285 ps between the two runs. A table of the larger of both fits
+  plus 10 ps has not been run (doc/technology.rst, Stage margins).
+- The readings make each stage pessimistic on most endpoints: on F11 the
+  mean endpoint of synthesis reads 239.5 ps below routed slack after its
+  margin.
