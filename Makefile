@@ -189,3 +189,4 @@ clean:
 	rm -rf $(FLOW_BUILD) build/synth build/tech
 
 include flow/views.mk
+include flow/eco1.mk

@@ -290,6 +290,12 @@ Register map
      -
      - bits 6:0 queue occupancy, bit 8 pending row busy, bit 9 classifier
        busy, bits 21:16 write row sequence number
+   * - 0x018
+     - ``DETECTION_STALLS``
+     - R
+     - 0
+     - ``clk_core`` cycles in which ``det_valid`` is high and ``det_ready`` is
+       low (release 1.4 on; earlier releases read 0)
    * - 0x400 to 0x5FF
      - ``PROPOSAL_WEIGHTS``
      - W
@@ -303,7 +309,15 @@ Register map
 
 Counters are 32 bits wide, wrap, and are cleared only by ``rst_core_n``. The
 configuration registers are held in the core domain, so ``rst_reg_n`` alone
-keeps them. Writing ``FRAME_BEATS`` or ``FRAME_LINES`` takes effect at the next
+keeps them.
+
+A read samples its register in the core domain, after the request has crossed
+into it and before the acknowledge crosses back. A counter therefore returns
+its count in some ``clk_core`` cycle between ``reg_req`` rising and ``reg_ack``,
+and an event in that window may or may not be included. For
+``DETECTION_STALLS`` this means that a read lies between the number of stall
+cycles seen at the ports up to the rising edge of ``clk_reg`` that takes
+``reg_req`` and the number seen up to the edge that drives ``reg_ack``. Writing ``FRAME_BEATS`` or ``FRAME_LINES`` takes effect at the next
 ``isp_sof``; a value outside its range gives undefined frame checks.
 
 At every moment the counters satisfy

@@ -1,0 +1,12 @@
+deliberate test bug: DETECTION_STALLS counts every cycle with det_ready low, whether or not det_valid is high
+--- a/rtl/detection_out.sv
++++ b/rtl/detection_out.sv
+@@ -77,7 +77,7 @@
+       detection_stalled <= 1'b0;
+     end else begin
+       detection_sent <= transfer;
+-      detection_stalled <= det_valid && !det_ready;
++      detection_stalled <= !det_ready;
+     end
+   end
+ 
