@@ -44,7 +44,7 @@ define stage
 endef
 
 .PHONY: tech synth synth-timing floorplan pdn place ci-place ci ci-flow ci-signoff check-floorplan early signoff test clean formal \
-	four-state scan-shift scan-shift-placed correlate margins
+	four-state scan-shift scan-shift-placed correlate margins layer-rc
 
 # TECHNOLOGY SETUP
 tech:
@@ -167,6 +167,12 @@ correlate:
 margins: synth-timing
 	@mkdir -p $(LOGS)
 	$(OPENROAD) scripts/stage_margins.tcl 2>&1 | tee $(LOGS)/margins.log
+
+# The global-route slack of the same endpoints with the kit's layer table and
+# with the fitted one (FITTED_TABLE, by default the correlation's proposal).
+layer-rc:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) scripts/layer_rc_compare.tcl 2>&1 | tee $(LOGS)/layer_rc.log
 
 # The sign-off run starts in the background and the own checks all run beside
 # it, whatever any of them finds. The target fails at the end if any of them

@@ -748,6 +748,127 @@ def margins(arguments):
     return verdict
 
 
+# LAYER TABLES
+STAGE_REPORT_TOLERANCE = 0.5   # ps, the kit table's session against the global-route stage's own report
+LAYER_TABLES = ("kit", "fitted")
+
+
+def endpoint_slacks(path):
+    _, rows = read_table(path, ["endpoint", "slack"])
+    slacks = {}
+    for line_number, row in enumerate(rows, 2):
+        name = plain(row["endpoint"])
+        if name in slacks:
+            raise DataError(f"{path} line {line_number}: {name} is listed twice")
+        slacks[name] = number(row["slack"], f"{path} line {line_number}")
+    if not slacks:
+        raise DataError(f"{path} lists no endpoint")
+    return slacks
+
+
+def optimism_figures(values):
+    data = numpy.array(values)
+    return {"count": len(values),
+            "mean": float(data.mean()),
+            "deviation": float(data.std(ddof=1)) if len(values) > 1 else 0.0,
+            "rms": float(numpy.sqrt(numpy.mean(numpy.square(data)))),
+            "optimistic": float(data.max()),
+            "pessimistic": float(data.min()),
+            "margin": fit(values)}
+
+
+def layer_rc(arguments):
+    directory = Path(arguments.directory)
+    _, rows = read_table(directory / "worst.tsv", ["endpoint", "slack", "class", "cell"])
+    labels = [label for label, _ in ENDPOINT_CLASSES]
+    routed = {}
+    classes = {}
+    for line_number, row in enumerate(rows, 2):
+        where = f"worst.tsv line {line_number}"
+        name = plain(row["endpoint"])
+        if row["class"] not in labels:
+            raise DataError(f"{where}: unknown class '{row['class']}'")
+        # The stage margins class endpoints by name alone, so a name that
+        # reads as another class than its cell would take the wrong margin.
+        if endpoint_class(name) != row["class"]:
+            raise DataError(f"{where}: {name} on {row['cell']} is a {row['class'].replace('_', ' ')},"
+                            f" but its name reads as a {endpoint_class(name).replace('_', ' ')}")
+        if name in routed:
+            raise DataError(f"{where}: {name} is listed twice")
+        routed[name] = number(row["slack"], where)
+        classes[name] = row["class"]
+    if len(routed) != arguments.endpoints:
+        raise DataError(f"worst.tsv lists {len(routed)} endpoints, {arguments.endpoints} expected")
+
+    estimates = {}
+    for table in LAYER_TABLES:
+        slacks = endpoint_slacks(directory / f"{table}.tsv")
+        missing = [name for name in routed if name not in slacks]
+        if missing:
+            raise DataError(f"{table}.tsv lacks {len(missing)} of the {len(routed)} routed endpoints,"
+                            f" {missing[0]} first")
+        estimates[table] = {name: slacks[name] for name in routed}
+
+    # The kit table's session must give the slack that the global-route stage
+    # wrote with the same table, or it does not time the routes as the stage did.
+    stage = endpoint_slacks(arguments.stage_report)
+    missing = [name for name in routed if name not in stage]
+    if missing:
+        raise DataError(f"{arguments.stage_report} lacks {len(missing)} of the {len(routed)} routed endpoints,"
+                        f" {missing[0]} first")
+    drift = {name: estimates["kit"][name] - stage[name] for name in routed}
+    worst_drift = max(drift, key=lambda name: abs(drift[name]))
+    if abs(drift[worst_drift]) > STAGE_REPORT_TOLERANCE:
+        raise DataError(f"the kit table's session reads {worst_drift} {drift[worst_drift]:+.2f} ps from"
+                        f" {arguments.stage_report}, more than {STAGE_REPORT_TOLERANCE} ps")
+
+    optimism = {table: {name: estimates[table][name] - routed[name] for name in routed} for table in LAYER_TABLES}
+    lines = textwrap.wrap(f"Written by scripts/layer_rc_compare.tcl from {arguments.source}.", 98)
+    say = lines.append
+    say("")
+    say("LAYER RC TABLES AGAINST ROUTED SLACK")
+    say(f"{len(routed)} worst endpoints of routed, extracted timing (setup, SS),"
+        f" slack {min(routed.values()):.2f} to {max(routed.values()):.2f} ps")
+    say("optimism = global-route slack with the table - routed slack, ps")
+    say(f"margin = least margin in steps of {MARGIN_STEP} ps that leaves no endpoint more than"
+        f" {OPTIMISM_LIMIT:.0f} ps optimistic")
+    say(f"kit table against the global-route stage's own report: {len(routed)} matched,"
+        f" largest difference {abs(drift[worst_drift]):.2f} ps")
+    say("")
+    say(f"{'table':7} {'class':13} {'count':>6} {'mean':>7} {'std dev':>8} {'rms':>7}"
+        f" {'max optim.':>11} {'max pess.':>10} {'margin':>7}")
+    figures = {}
+    for table in LAYER_TABLES:
+        for label in ["all", "register"] + [label for label in labels if label != "register"]:
+            values = [value for name, value in optimism[table].items() if label in ("all", classes[name])]
+            if not values:
+                say(f"{table:7} {label.replace('_', ' '):13} {0:6d} {'-':>7} {'-':>8} {'-':>7} {'-':>11} {'-':>10} {'-':>7}")
+                continue
+            result = optimism_figures(values)
+            figures[(table, label)] = result
+            say(f"{table:7} {label.replace('_', ' '):13} {result['count']:6d} {result['mean']:7.1f}"
+                f" {result['deviation']:8.1f} {result['rms']:7.1f} {result['optimistic']:11.1f}"
+                f" {result['pessimistic']:10.1f} {result['margin']:7d}")
+    say("")
+    for table in LAYER_TABLES:
+        worst = max(optimism[table], key=optimism[table].get)
+        say(f"most optimistic with the {table} table: {worst} {optimism[table][worst]:+.1f} ps")
+    kit, fitted = figures[("kit", "all")], figures[("fitted", "all")]
+    say(f"fitted against kit, all endpoints: std dev {kit['deviation']:.1f} to {fitted['deviation']:.1f} ps,"
+        f" rms {kit['rms']:.1f} to {fitted['rms']:.1f} ps, margin {kit['margin']} to {fitted['margin']} ps")
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    Path(directory / "summary.txt").write_text(text)
+    with open(directory / "endpoints.tsv", "w") as handle:
+        handle.write("endpoint\tclass\trouted\t" + "\t".join(LAYER_TABLES) + "\t"
+                     + "\t".join(f"{table}_optimism" for table in LAYER_TABLES) + "\n")
+        for name in sorted(routed, key=routed.get):
+            values = [routed[name]] + [estimates[table][name] for table in LAYER_TABLES] \
+                + [optimism[table][name] for table in LAYER_TABLES]
+            handle.write(f"{name}\t{classes[name]}\t" + "\t".join(f"{value:.2f}" for value in values) + "\n")
+    return 0
+
+
 WIRE_LOAD_NETS = 20       # least nets of one load count that get a table entry of their own
 
 
@@ -828,13 +949,19 @@ def main():
     margin.add_argument("--endpoints", type=int, required=True)
     margin.add_argument("--source", required=True)
     margin.add_argument("--proposal", required=True)
+    tables = commands.add_parser("layer-rc")
+    tables.add_argument("directory")
+    tables.add_argument("--endpoints", type=int, required=True)
+    tables.add_argument("--stage-report", required=True)
+    tables.add_argument("--source", required=True)
     load = commands.add_parser("wire-load")
     load.add_argument("table")
     load.add_argument("--source", required=True)
     load.add_argument("--output", required=True)
     arguments = parser.parse_args()
     try:
-        command = {"wires": wires, "margins": margins, "wire-load": wire_load}[arguments.command]
+        command = {"wires": wires, "margins": margins, "layer-rc": layer_rc,
+                   "wire-load": wire_load}[arguments.command]
         return command(arguments)
     except DataError as error:
         print(f"fit_tables: {error}", file=sys.stderr)

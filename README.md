@@ -153,6 +153,10 @@ ones marked with a star after the GDS, beside the sign-off command.
 - scripts/stage_margins.tcl (*) compares each stage's own report of setup
   slack, after its margin, with the routed, extracted slack on the 200 worst
   endpoints (doc/technology.rst, Stage margins).
+- scripts/layer_rc_compare.tcl (make layer-rc) times the same 200 endpoints on
+  the global-route database with the kit's layer RC table and with a fitted
+  one, and gives each table's optimism against routed, extracted slack and the
+  margin it would need, by endpoint class.
 - formal/ (*, make formal) proves that mutants 5 (for the allowed FRAME_BEATS
   values), 26 and 104 of the sign-off draw leave the ports unchanged; each
   proof has tasks with a change that reaches the ports, which must fail.
