@@ -250,6 +250,43 @@ Vias V1 to V3 take 1.72e-2 kohm, V4 and V5 1.18e-2, V6 and V7 8.20e-3 and V8
 1.73323e-1 fF/um. Clock wires take M5's values, since the trunk runs on M5 to
 M7, where the kit's clock figure (51 ohm/um) is a lower-layer average.
 
+The table is chosen by the slack that closure depends on. On run F11's
+global-route database we timed the 200 worst routed endpoints at SS with this
+table and with one whose per-layer R and C are fitted to F11's extracted
+totals, and compared each with F11's routed, extracted slack
+(``scripts/layer_rc_compare.tcl``, ``make layer-rc``). With this table the
+session reproduces the global-route stage's own report exactly, which the
+script checks.
+
+.. list-table:: Global-route slack against routed slack, run F11, 200 endpoints, ps
+   :header-rows: 1
+
+   * - table
+     - mean optimism
+     - std dev
+     - most optimistic
+     - margin needed (registers, gate enables)
+   * - kit's fit (this table)
+     - -1.0
+     - 13.5
+     - 36.2
+     - 20, 0
+   * - fitted to F11's totals
+     - +15.1
+     - 15.2
+     - 53.0
+     - 35, 10
+
+The fitted table predicts worse, so the kit's fit stays. The margin needed is
+the least one, in 5 ps steps, that leaves no endpoint more than 20 ps
+optimistic. No memory input was among the 200 endpoints. The fit brings total
+R and C to extraction, not delay. Its largest change, M2 resistance at 0.59
+times the kit's on F11, comes from layer assignment: the global routes put
+61,389 um on M2 and the detailed router 34,759 um, so the factor corrects a
+length and not a resistance. M7 capacitance (1.14 times) is the one factor
+with equal lengths on both sides. The per-net figure below also falls with the
+fitted table (24.3% to 20.3% on F11).
+
 Correlation with extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -289,7 +326,7 @@ every layer, so the spread lies inside the nets. On run F1 coupling was 59% of
 the extracted capacitance, and it depends on the neighbouring wires, which a
 global route does not see. Nets with ten loads or more are routed as trees
 that differ from the Steiner tree. No per-layer table can meet the target. The
-table above is kept, and F1's fit is recorded in
+table above is kept (see above for the reason), and F1's fit is recorded in
 ``runs/tables/layer_rc_f1.tcl``.
 
 .. list-table:: Layer fit (estimate factors that bring total R and C to extraction)
@@ -300,36 +337,50 @@ table above is kept, and F1's fit is recorded in
      - C factor, run F1
      - R factor, run F6
      - C factor, run F6
+     - R factor, run F11
+     - C factor, run F11
    * - M2
      - 0.615
      - 0.836
      - 0.598
      - 0.828
+     - 0.589
+     - 0.819
    * - M3
      - 0.987
      - 1.057
      - 0.985
      - 1.027
+     - 0.985
+     - 1.022
    * - M4
      - 1.068
      - 1.105
      - 1.049
      - 1.088
+     - 1.067
+     - 1.113
    * - M5
      - 0.978
      - 0.936
      - 0.960
      - 0.899
+     - 0.983
+     - 0.927
    * - M6
      - 0.962
      - 0.950
      - 0.958
      - 0.966
+     - 0.964
+     - 0.967
    * - M7
      - 0.987
      - 1.163
      - 0.992
      - 1.136
+     - 0.988
+     - 1.143
 
 Stage margins
 -------------

@@ -1,8 +1,10 @@
 # SIGNAL LAYERS
 # Resistance in kohm/um and capacitance in fF/um, the Liberty units. These are
-# the kit's own fit (its setRC.tcl), to be refitted from our correlation of
-# global-route estimates against OpenRCX on nets over 50 um. The kit's fit
-# gives M1 a negative capacitance, so a minute positive value stands in.
+# the kit's own fit (its setRC.tcl). A table fitted to run F11's extracted
+# totals read the worst endpoints 16 ps more optimistic at global route, so
+# the kit's values stay (Foehn-ROI technology notes, Wire RC before
+# extraction). The kit's fit gives M1 a negative capacitance, so a minute
+# positive value stands in.
 set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1e-10
 set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 1.84542E-01
 set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.53955E-01
