@@ -408,16 +408,24 @@
      foreach (unmapped[k]) begin
        reg_write_word(unmapped[k], rng.next());
        expect_register(unmapped[k], 32'hFFFF_FFFF, 0, $sformatf("unmapped address %h", unmapped[k]));
-@@ -519,6 +590,8 @@
+@@ -519,6 +590,16 @@
      end
      info($sformatf("full weight load done, longest access %0d, longest commit %0d clk_reg cycles",
                     longest_access, longest_commit));
 +    reg_read_word(ADDR_DETECTION_STALLS, data);
 +    if (data == 0) fail("stimulus: DETECTION_STALLS reads 0 after a weight load with det_ready low");
++
++    // addresses one bit away from DETECTION_STALLS, read while it counts
++    for (int bit_index = 0; bit_index < 12; bit_index++) begin
++      int address;
++      address = ADDR_DETECTION_STALLS ^ (1 << bit_index);
++      if (address != ADDR_FRAMES_DONE)
++        expect_register(address, 32'hFFFF_FFFF, 0, $sformatf("address %h beside DETECTION_STALLS", address));
++    end
      wait_quiet(200000);
      model.weights_changing = 0;
      weights = second;
-@@ -987,6 +1060,10 @@
+@@ -987,6 +1068,10 @@
      check_counters("after rst_isp_n between lines");
      frame = make_frame(64, 32, level);
      send_frame(frame, line_time, 0);
@@ -428,7 +436,7 @@
      stop_background();
      finish_checks();
      check_counters("reset_isp");
-@@ -1063,6 +1140,10 @@
+@@ -1063,6 +1148,10 @@
      access_across_release(1, 0, ADDR_ID, 0, 1, data);
      if (data !== ID_VALUE) fail($sformatf("ID reads %h for a request held through rst_reg_n", data));
  
@@ -439,7 +447,7 @@
      while (traffic_on) wait_core(1000);
      finish_checks();
      check_counters("reset_reg");
-@@ -1138,6 +1219,13 @@
+@@ -1138,6 +1227,13 @@
      staged_valid = 0;
      load_word(0, 3, weights.proposal_word[3], 1);
      setup(64, 32, threshold);
@@ -453,7 +461,7 @@
      frame = make_frame(64, 32, level);
      send_frame(frame);
      finish_checks();
-@@ -1304,6 +1392,15 @@
+@@ -1304,6 +1400,15 @@
      #(ISP_RESUME + 10.0);
      expect_core_reset_state("after all resets");
      setup(64, 32, threshold);
