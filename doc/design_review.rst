@@ -142,3 +142,68 @@ at SS on run F1 (runs/f1_whole_signoff.rst).
 RTL simulation cannot show the hazard of R4, since it resets all flops on one
 edge. The runs above check that the weights survive, and the crossings check
 covers the reset structure.
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (the ``DETECTION_STALLS`` counter at 0x018, added on
+release 1.3's routed database) was reviewed against the requirements, the
+Foehn-ROI plan and the built design in the same way. Each fix is in the plan
+of the ECO, the Foehn-ROI interface (Register map) or the ECO's script and
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC1
+     - A gate on a leaf net is one stage too deep (about 360 to 370 ps
+       extracted against 350), a gate behind a gate copy loses stall cycles,
+       and a gate with 17 flops breaks the 16-register rule.
+     - high
+     - The new gates are copies of at most 16 registers, placed by their
+       flops, with their clock input on the net level that feeds the leaf
+       drivers, padded to the leaf target, and their test enable on
+       ``scan_en``. The low half's 17 flops take two copies.
+     - clock check at every corner and mode on the ECO's layout
+   * - EC2
+     - A counter one edge late is the same at the ports, since a read samples
+       within a window.
+     - medium
+     - The interface states the read window, and the testbench bounds every
+       read by a port monitor's count at the request and at the acknowledge.
+       Faults that the ports expose are planted instead.
+     - ``backpressure``, ``workload``, faults ``stall_ignores_valid``,
+       ``stall_counts_transfer``, ``stall_misses_first``
+   * - EC3
+     - Reset runs without back-pressure see 0 throughout.
+     - medium
+     - Records flow under random back-pressure before each reset, and for
+       ``rst_isp_n`` and ``rst_reg_n`` also while they act. A read in the
+       first cycle after each reset ends is bounded.
+     - ``reset_isp``, ``reset_reg``, ``reset_core``, ``resets``, faults
+       ``stall_cleared_by_isp_reset`` and ``stall_kept_by_core_reset``
+   * - EC4
+     - A release run that reuses a kept build rests on a database that its
+       commit was not shown to produce.
+     - medium
+     - Release 1.4 comes from one ``make signoff`` of a clean checkout on an
+       empty build folder, which rebuilds release 1.3 and then the ECO.
+     - the release run of 1.4
+   * - EC5
+     - The nets that the ECO routes globally are not compared with
+       extraction.
+     - low
+     - The wire-delay correlation runs on those nets against the ECO's own
+       extraction.
+     - correlation on the ECO's layout
+
+EC2 and EC3 are held by the patched testbench on the patched RTL: all 17
+runs pass, and each of the five faults fails it (signoff's faults check on
+the ECO's configuration, 5 of 5). EC1, EC4 and EC5 are held by checks on the
+ECO's layout and by release 1.4's run, which have not been made yet.
