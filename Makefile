@@ -44,7 +44,7 @@ define stage
 endef
 
 .PHONY: tech synth synth-timing floorplan pdn place ci-place ci ci-flow ci-signoff check-floorplan early signoff test clean formal \
-	four-state scan-shift scan-shift-placed correlate margins layer-rc
+	four-state scan-shift scan-shift-placed correlate margins layer-rc ci-eco1-bench
 
 # TECHNOLOGY SETUP
 tech:
@@ -127,12 +127,16 @@ formal:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-# The function checks, the four-state check and the proofs run in the
+# The ECO's patched testbench on the patched RTL.
+ci-eco1-bench: eco1-source
+	signoff run signoff/foehn_roi_eco1.toml --only bench -j $(THREADS) --out build/signoff/eco1_bench
+
+# The function checks, the ECO's bench, the four-state check and the proofs run in the
 # background beside the flow to global placement, since the mutants alone take
 # most of the time. The three checks on the globally placed database then run
 # side by side.
 # The target fails at the end if any part failed, and prints how long each took.
-CI_BACKGROUND := ci-signoff four-state formal
+CI_BACKGROUND := ci-signoff ci-eco1-bench four-state formal
 ci:
 	@mkdir -p $(LOGS); \
 	failed=""; start=$$(date +%s); pids=""; \
