@@ -704,6 +704,23 @@
     wait_quiet(60000);
     check_counters("probe weights");
 
+    // first-layer sums just over the byte
+    // Channel 0's C1 bias of 32,767 puts its sum at 32,767 plus the pixel, so
+    // it must clamp to 255 for every pixel above 0. The word is restored after.
+    weights.set_half_c(176, 0, 32767);
+    staged_valid = 0;
+    load_word(1, 176, weights.classifier_word[176], 0);
+    model.load_weights(weights);
+    frame = new(64, 32);
+    frame.texture(rng);
+    set_threshold(median_score(frame));
+    send_frame(frame);
+    wait_quiet(60000);
+    check_counters("C1 sums over the byte");
+    weights.set_half_c(176, 0, 0);
+    load_word(1, 176, weights.classifier_word[176], 0);
+    model.load_weights(weights);
+
     // quarter pixels of a flat frame summed exactly, threshold at the median
     weights.make_probe_proposal();
     staged_valid = 0;
@@ -753,6 +770,39 @@
     set_threshold(threshold);
     info($sformatf("signed proposal weights: threshold %0d, %0d of 45 tiles pass", threshold, count_over(frame, threshold)));
     send_frame(frame);
+    wait_quiet(60000);
+    check_counters("signed proposal weights");
+
+    // zero padding above and right of the frame
+    // The last tile of a single tile row sees both. A frame is drawn in which
+    // it scores above every other tile, and it is sent with the threshold one
+    // above that score and then at it, so a pixel taken in place of a zero
+    // moves the tile across.
+    begin
+      int score [];
+      int last;
+      bit found;
+      found = 0;
+      configure_geometry(64, 32);
+      for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+        level = dark_levels(64, 32);
+        for (int by = 0; by < level.rows; by++)
+          for (int bx = 0; bx < level.columns; bx++)
+            level.set(by, bx, rng.range(30, 220));
+        frame = make_frame(64, 32, level);
+        trial_scores(frame, score);
+        last = score[14];
+        found = last < 127;
+        for (int tx = 0; tx < 14; tx++) if (score[tx] >= last) found = 0;
+      end
+      if (!found) fail("stimulus: no frame in which the last tile scores highest");
+      set_threshold(last + 1);
+      send_frame(frame);
+      wait_quiet(60000);
+      check_counters("edge padding, threshold above the last tile");
+      set_threshold(last);
+      send_frame(frame);
+    end
     finish_checks();
     check_counters("downscale");
   endtask
