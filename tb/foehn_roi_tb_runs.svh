@@ -419,6 +419,23 @@
     end
     reg_write_word(ADDR_CONTROL, 32'h3);
     wait_quiet(100000);
+
+    // classifier enabled at age 22
+    // A tile row waits with the classifier disabled until the write row is
+    // 22 rows past its top. The classifier then takes the first candidate at
+    // once, and the rest go stale before it is free again, so any of them
+    // that it still took would be evaluated on rows already rewritten and
+    // its record would differ from the model's.
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    frame = make_frame(64, 32, level);
+    send_frame(frame, 0, 0);
+    frame = make_frame(64, 32, dark_levels(64, 32));
+    send_lines(frame, 0, 11, 0, 0);
+    reg_write_word(ADDR_CONTROL, 32'h3);
+    send_lines(frame, 12, 31, 0, 0);
+    wait_quiet(100000);
+    check_counters("classifier enabled at age 22");
+
     frame = make_frame(64, 32, level);
     ready_mode = 1;
     ready_percent = 50;
@@ -655,11 +672,20 @@
     wait_quiet(60000);
     check_counters("one-beat lines");
 
+    // a one-beat line where an odd line would start, which abandons the
+    // frame and then its own frame, skipping one row
+    frame = make_frame(128, 32, level);
+    send_lines(frame, 0, 6, 0, 1);
+    send_line(frame, 7, 1, 0, 1);
+    isp_idle(2);
+    wait_quiet(60000);
+    check_counters("one-beat line before an odd line");
+
     frame = make_frame(128, 32, level);
     send_frame(frame);
     finish_checks();
     check_counters("malformed");
-    if (model.frames_abandoned != 7 || model.frames_done != 5)
+    if (model.frames_abandoned != 9 || model.frames_done != 5)
       fail($sformatf("stimulus: model counts %0d done and %0d abandoned frames", model.frames_done, model.frames_abandoned));
   endtask
 
