@@ -730,23 +730,6 @@
     wait_quiet(60000);
     check_counters("probe weights");
 
-    // first-layer sums just over the byte
-    // Channel 0's C1 bias of 32,767 puts its sum at 32,767 plus the pixel, so
-    // it must clamp to 255 for every pixel above 0. The word is restored after.
-    weights.set_half_c(176, 0, 32767);
-    staged_valid = 0;
-    load_word(1, 176, weights.classifier_word[176], 0);
-    model.load_weights(weights);
-    frame = new(64, 32);
-    frame.texture(rng);
-    set_threshold(median_score(frame));
-    send_frame(frame);
-    wait_quiet(60000);
-    check_counters("C1 sums over the byte");
-    weights.set_half_c(176, 0, 0);
-    load_word(1, 176, weights.classifier_word[176], 0);
-    model.load_weights(weights);
-
     // quarter pixels of a flat frame summed exactly, threshold at the median
     weights.make_probe_proposal();
     staged_valid = 0;
@@ -827,6 +810,30 @@
       wait_quiet(60000);
       check_counters("edge padding, threshold above the last tile");
       set_threshold(last);
+      send_frame(frame);
+      wait_quiet(60000);
+      check_counters("edge padding, threshold at the last tile");
+    end
+
+    // C2 sums just over the byte
+    // Every C2 bias is 32,767, so each sum lies just over it and must clamp
+    // to 255 in every lane. Output 0 adds all 32 C2 totals, which the clamp
+    // fixes, and T3 = 9 keeps it within range, so a sum taken modulo the
+    // byte in any lane lowers its score.
+    begin
+      for (int o = 0; o < classifier_channels; o++) begin
+        weights.set_half_c(178 + (o >> 4), o % 16, 32767);
+        weights.set_byte_c(144 + o, 0, 1);
+        weights.set_half_c(180 + (o >> 4), o % 16, -32768);
+      end
+      staged_valid = 0;
+      for (int word = 144; word < 182; word++)
+        if (word < 176 || word >= 178) load_word(1, word, weights.classifier_word[word], 0);
+      model.load_weights(weights);
+      cfg_t3 = 9;
+      reg_write_word(ADDR_CLASSIFIER_CONFIG, classifier_config());
+      frame = make_frame(64, 32, all_bright(64, 32));
+      set_threshold(median_score(frame));
       send_frame(frame);
     end
     finish_checks();
