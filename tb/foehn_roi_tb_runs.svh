@@ -1070,10 +1070,31 @@
     check_counters("after rst_isp_n between lines");
     frame = make_frame(64, 32, level);
     send_frame(frame, line_time, 0);
+
+    // Reset just behind the beat that completes tile row 0 of a 48-line
+    // frame, in the second and the third core cycle after the first core
+    // edge that follows its transfer. The beat has then crossed, but the
+    // row's last words are still on their way to the proposal network. The
+    // row was complete before the frame was abandoned, so it is scored.
+    configure_geometry(64, 48);
+    level = tiles_lit(64, 48, '{1, 6, 12});
+    for (int k = 0; k < 2; k++) begin
+      real first_edge;
+      frame = make_frame(64, 48, level);
+      send_lines(frame, 0, 31, 0, 0);
+      first_edge = core_start + ($floor(($realtime - core_start) / core_period) + 1.0) * core_period;
+      #(first_edge + (2.5 + k) * core_period - INPUT_DELAY - $realtime);
+      rst_isp_n = 1'b0;
+      #(RESET_MINIMUM);
+      rst_isp_n = 1'b1;
+      #(ISP_RESUME + 10.0);
+      wait_quiet(60000);
+      check_counters($sformatf("after rst_isp_n behind tile row 0, %0d cycles", 2 + k));
+    end
     stop_background();
     finish_checks();
     check_counters("reset_isp");
-    if (model.frames_abandoned != 3) fail("stimulus: three abandoned frames expected");
+    if (model.frames_abandoned != 5) fail("stimulus: five abandoned frames expected");
   endtask
 
   // RESET OF THE REGISTER PORT
