@@ -8,7 +8,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 OUT ?= build/formal
 SBY ?= sby
 SBYFLAGS ?= -j 4
-PROOFS := pass_start frame_beats writeback issue_flags fill_active read_gate
+PROOFS := pass_start frame_beats writeback issue_flags fill_active read_gate window_address
 
 all: $(PROOFS)
 

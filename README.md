@@ -158,7 +158,7 @@ ones marked with a star after the GDS, beside the sign-off command.
   one, and gives each table's optimism against routed, extracted slack and the
   margin it would need, by endpoint class.
 - formal/ (*, make formal) proves that mutants 5 (for the allowed FRAME_BEATS
-  values), 26 and 104 of the sign-off draw, and mutants 11, 26 and 111 of the
+  values), 26 and 104 of the sign-off draw, and mutants 2, 11, 26 and 111 of the
   draw with seed 2, leave the ports unchanged; each proof has tasks with a
   change that reaches the ports, which must fail.
 - scripts/check_views.tcl (make views) reads every hand-off view back with
