@@ -1435,10 +1435,11 @@ in reset.
      - ``rst_isp_n`` alone for the minimum length, at random phases in
        mid-traffic and inside beat transfers; all 512 proposal and 2,048
        classifier weight parts written while it is held low; a beat in the
-       first cycle after release
+       first cycle after release; the reset two and three core cycles behind
+       the beat that completes a tile row
      - no beat accepted after the reset falls, the frame abandoned and counted
        once, each ``reg_ack`` within 24 ``clk_reg`` cycles, scores after the
-       load against the model
+       load against the model, the completed tile row still scored
    * - ``reset_reg``
      - ``rst_reg_n`` alone, inside accesses at each phase of the four-phase
        crossing; an access in the first cycle after release
@@ -1464,7 +1465,8 @@ in reset.
        a commit), staged parts kept, weights intact after ``rst_core_n``
    * - ``backpressure``
      - ``det_ready`` low for 40 half-resolution rows or more with candidates
-       flowing, then released, and random ``det_ready``
+       flowing, then released, and random ``det_ready``; the classifier
+       enabled when its tile row is 22 rows old
      - stale heads dropped and not evaluated, records and
        ``CANDIDATES_DROPPED`` against the model, ``det_data`` stable while
        stalled, records in issue order
@@ -1474,13 +1476,17 @@ in reset.
        (at least 96 of 119 served, none refused), ``isp_ready`` never low
    * - ``malformed``
      - short and long lines, an early ``isp_sof``, beats before the first
-       ``isp_sof`` and after the last line
+       ``isp_sof`` and after the last line, one-beat lines inside a frame and
+       where an odd line would start
      - ``FRAMES_ABANDONED`` and ``FRAMES_DONE``, queued candidates still
-       evaluated, the partly written row never used
+       evaluated, the partly written row never used, the write row
    * - ``downscale``
      - random pixels, thresholds at which every tile passes and every
-       candidate gives a record
-     - ``TILES_PASSED`` and every record against the model's two-step averages
+       candidate gives a record; signed proposal weights with the threshold
+       at and one above the score of the tile beside the top and right-hand
+       padding; C2 sums just over 32,767 in every lane
+     - ``TILES_PASSED`` and every record against the model's two-step
+       averages, zero padding, the clamp of every lane
    * - ``frames``
      - many frames with ``FRAME_LINES`` = 40 (20 half-resolution rows a
        frame), so the sequence number wraps several times
@@ -1536,6 +1542,42 @@ bad input:
   target.
 - Queue model. ``scripts/queue_model.py`` regenerates the tables of Queue
   sizing.
+
+Mutants that no run can catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where a surviving mutant leaves the ports unchanged, we prove it in
+``formal/`` rather than write a test. Each proof has a task with a change
+that does reach the ports, which must fail. Four survivors of the draw with
+seed 2 are not proved there, for the reasons below.
+
+- Mutants 0 and 32 change how the lowest pending tile is found in columns 16
+  to 31 of the pending row (mutant 0) and whether that group can be the
+  lowest busy one (mutant 32). A tile is marked pending only when the queue
+  holds 64 candidates that have not reached the head, and the queue then
+  holds only its own tile row, because the tile row before it went stale a
+  whole row time before this one was scored. Those 64 candidates have lower
+  columns, so no pending tile lies below column 64, and groups 0 to 3 of the
+  pending row are never set.
+- Mutant 30 sets bit 7 of the proposal network's fill row when an abandon
+  leaves the quarter queue. The fill row is read only when a pass starts, and
+  it is loaded again when the next row starts to fill. A pass could start
+  between the two only if the row had been filled completely without its
+  pass starting, which the row rate rules out: a pass takes about 11 W core
+  cycles and starts with the first word of its row, and the next row starts
+  about 16 W cycles later. After a wide frame a narrow one can see its first
+  passes delayed, but only on rows 0 to 2 of a frame, which score no tile
+  row. On the network alone, with free inputs, the change does reach its
+  outputs, so it has no proof of the kind above.
+- Mutant 7 tests the pending row against (write_row - 23) instead of
+  (write_row - 22). Pending tiles at age 23 then enter the queue as places
+  free up, instead of being dropped one per cycle, and the scheduler drops
+  them at the head in the same row time. Counters and records are the same.
+  Only the time at which the pending row and the queue have emptied moves,
+  from about 200 to about 360 cycles after the row change for a full queue
+  and 55 pending tiles. Neither the interface nor the queue sizing above
+  bounds that time, so a check on it would rest on a figure that we have
+  not specified.
 
 RTL freeze
 ----------
