@@ -1575,9 +1575,9 @@ seed 2 are not proved there, for the reasons below.
   them at the head in the same row time. Counters and records are the same.
   Only the time at which the pending row and the queue have emptied moves,
   from about 200 to about 360 cycles after the row change for a full queue
-  and 55 pending tiles. Neither the interface nor the queue sizing above
-  bounds that time, so a check on it would rest on a figure that we have
-  not specified.
+  and 55 pending tiles. The plan asks only that the queue empties of stale
+  candidates in far less than a row time (at least 680 cycles), which both
+  meet, so no check on the ports can tell them apart.
 
 RTL freeze
 ----------
