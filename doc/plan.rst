@@ -1577,7 +1577,7 @@ seed 2 are not proved there, for the reasons below.
   from about 200 to about 360 cycles after the row change for a full queue
   and 55 pending tiles. The plan asks only that the queue empties of stale
   candidates in far less than a row time (at least 680 cycles), which both
-  meet, so no check on the ports can tell them apart.
+  meet, so no check that the plan supports can tell them apart.
 
 RTL freeze
 ----------
