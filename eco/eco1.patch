@@ -377,7 +377,7 @@
  
      // random back-pressure
      ready_mode = 1;
-@@ -425,6 +492,9 @@
+@@ -442,6 +509,9 @@
      send_frame(frame);
      finish_checks();
      check_counters("backpressure");
@@ -387,7 +387,7 @@
    endtask
  
    // REGISTERS
-@@ -458,7 +528,7 @@
+@@ -475,7 +545,7 @@
      end
  
      // read-only, unmapped and weight addresses
@@ -396,7 +396,7 @@
        if (address >= ADDR_CONTROL && address <= ADDR_CLASSIFIER_CONFIG) continue;
        if (address > ADDR_CLASSIFIER_CONFIG && address < ADDR_FRAMES_DONE) continue;
        reg_write_word(address, rng.next());
-@@ -466,8 +536,9 @@
+@@ -483,8 +553,9 @@
      expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
      for (int address = ADDR_FRAMES_DONE; address <= ADDR_DETECTIONS; address++)
        expect_register(address, 32'hFFFF_FFFF, 0, $sformatf("counter %h after a write", address));
@@ -408,7 +408,7 @@
      foreach (unmapped[k]) begin
        reg_write_word(unmapped[k], rng.next());
        expect_register(unmapped[k], 32'hFFFF_FFFF, 0, $sformatf("unmapped address %h", unmapped[k]));
-@@ -519,6 +590,16 @@
+@@ -536,6 +607,16 @@
      end
      info($sformatf("full weight load done, longest access %0d, longest commit %0d clk_reg cycles",
                     longest_access, longest_commit));
@@ -425,18 +425,18 @@
      wait_quiet(200000);
      model.weights_changing = 0;
      weights = second;
-@@ -987,6 +1068,10 @@
-     check_counters("after rst_isp_n between lines");
+@@ -1071,6 +1152,10 @@
      frame = make_frame(64, 32, level);
      send_frame(frame, line_time, 0);
-+
+ 
 +    // stall count kept through rst_isp_n, with records leaving after the frame
 +    stalls_across_reset(0, rng.range(80000, 150000) / 1000.0, 30);
 +    ready_percent = 70;
-     stop_background();
-     finish_checks();
-     check_counters("reset_isp");
-@@ -1063,6 +1148,10 @@
++
+     // Reset just behind the beat that completes tile row 0 of a 48-line
+     // frame, in the second and the third core cycle after the first core
+     // edge that follows its transfer. The beat has then crossed, but the
+@@ -1167,6 +1252,10 @@
      access_across_release(1, 0, ADDR_ID, 0, 1, data);
      if (data !== ID_VALUE) fail($sformatf("ID reads %h for a request held through rst_reg_n", data));
  
@@ -447,7 +447,7 @@
      while (traffic_on) wait_core(1000);
      finish_checks();
      check_counters("reset_reg");
-@@ -1138,6 +1227,13 @@
+@@ -1242,6 +1331,13 @@
      staged_valid = 0;
      load_word(0, 3, weights.proposal_word[3], 1);
      setup(64, 32, threshold);
@@ -461,7 +461,7 @@
      frame = make_frame(64, 32, level);
      send_frame(frame);
      finish_checks();
-@@ -1304,6 +1400,15 @@
+@@ -1408,6 +1504,15 @@
      #(ISP_RESUME + 10.0);
      expect_core_reset_state("after all resets");
      setup(64, 32, threshold);
