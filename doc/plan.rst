@@ -1435,7 +1435,7 @@ in reset.
      - ``rst_isp_n`` alone for the minimum length, at random phases in
        mid-traffic and inside beat transfers; all 512 proposal and 2,048
        classifier weight parts written while it is held low; a beat in the
-       first cycle after release; the reset two and three core cycles behind
+       first cycle after release; the reset about three core cycles behind
        the beat that completes a tile row
      - no beat accepted after the reset falls, the frame abandoned and counted
        once, each ``reg_ack`` within 24 ``clk_reg`` cycles, scores after the

@@ -434,9 +434,9 @@
 +    ready_percent = 70;
 +
      // Reset just behind the beat that completes tile row 0 of a 48-line
-     // frame, in the second and the third core cycle after the first core
-     // edge that follows its transfer. The beat has then crossed, but the
-@@ -1167,6 +1252,10 @@
+     // frame, two and a half and three and a half core cycles after the
+     // first core edge that follows its transfer. The beat has then crossed,
+@@ -1168,6 +1253,10 @@
      access_across_release(1, 0, ADDR_ID, 0, 1, data);
      if (data !== ID_VALUE) fail($sformatf("ID reads %h for a request held through rst_reg_n", data));
  
@@ -447,7 +447,7 @@
      while (traffic_on) wait_core(1000);
      finish_checks();
      check_counters("reset_reg");
-@@ -1242,6 +1331,13 @@
+@@ -1243,6 +1332,13 @@
      staged_valid = 0;
      load_word(0, 3, weights.proposal_word[3], 1);
      setup(64, 32, threshold);
@@ -461,7 +461,7 @@
      frame = make_frame(64, 32, level);
      send_frame(frame);
      finish_checks();
-@@ -1408,6 +1504,15 @@
+@@ -1409,6 +1505,15 @@
      #(ISP_RESUME + 10.0);
      expect_core_reset_state("after all resets");
      setup(64, 32, threshold);

@@ -1072,10 +1072,11 @@
     send_frame(frame, line_time, 0);
 
     // Reset just behind the beat that completes tile row 0 of a 48-line
-    // frame, in the second and the third core cycle after the first core
-    // edge that follows its transfer. The beat has then crossed, but the
-    // row's last words are still on their way to the proposal network. The
-    // row was complete before the frame was abandoned, so it is scored.
+    // frame, two and a half and three and a half core cycles after the
+    // first core edge that follows its transfer. The beat has then crossed,
+    // but the row's last words are still on their way to the proposal
+    // network. The row was complete before the frame was abandoned, so it is
+    // scored.
     configure_geometry(64, 48);
     level = tiles_lit(64, 48, '{1, 6, 12});
     for (int k = 0; k < 2; k++) begin
@@ -1089,7 +1090,7 @@
       rst_isp_n = 1'b1;
       #(ISP_RESUME + 10.0);
       wait_quiet(60000);
-      check_counters($sformatf("after rst_isp_n behind tile row 0, %0d cycles", 2 + k));
+      check_counters($sformatf("after rst_isp_n behind tile row 0, %0d.5 cycles", 2 + k));
     end
     stop_background();
     finish_checks();
