@@ -419,6 +419,23 @@
     end
     reg_write_word(ADDR_CONTROL, 32'h3);
     wait_quiet(100000);
+
+    // classifier enabled at age 22
+    // A tile row waits with the classifier disabled until the write row is
+    // 22 rows past its top. The classifier then takes the first candidate at
+    // once, and the rest go stale before it is free again, so any of them
+    // that it still took would be evaluated on rows already rewritten and
+    // its record would differ from the model's.
+    reg_write_word(ADDR_CONTROL, 32'h1);
+    frame = make_frame(64, 32, level);
+    send_frame(frame, 0, 0);
+    frame = make_frame(64, 32, dark_levels(64, 32));
+    send_lines(frame, 0, 11, 0, 0);
+    reg_write_word(ADDR_CONTROL, 32'h3);
+    send_lines(frame, 12, 31, 0, 0);
+    wait_quiet(100000);
+    check_counters("classifier enabled at age 22");
+
     frame = make_frame(64, 32, level);
     ready_mode = 1;
     ready_percent = 50;
@@ -655,11 +672,20 @@
     wait_quiet(60000);
     check_counters("one-beat lines");
 
+    // a one-beat line where an odd line would start, which abandons the
+    // frame and then its own frame, skipping one row
+    frame = make_frame(128, 32, level);
+    send_lines(frame, 0, 6, 0, 1);
+    send_line(frame, 7, 1, 0, 1);
+    isp_idle(2);
+    wait_quiet(60000);
+    check_counters("one-beat line before an odd line");
+
     frame = make_frame(128, 32, level);
     send_frame(frame);
     finish_checks();
     check_counters("malformed");
-    if (model.frames_abandoned != 7 || model.frames_done != 5)
+    if (model.frames_abandoned != 9 || model.frames_done != 5)
       fail($sformatf("stimulus: model counts %0d done and %0d abandoned frames", model.frames_done, model.frames_abandoned));
   endtask
 
@@ -753,6 +779,63 @@
     set_threshold(threshold);
     info($sformatf("signed proposal weights: threshold %0d, %0d of 45 tiles pass", threshold, count_over(frame, threshold)));
     send_frame(frame);
+    wait_quiet(60000);
+    check_counters("signed proposal weights");
+
+    // zero padding above and right of the frame
+    // The last tile of a single tile row sees both. A frame is drawn in which
+    // it scores above every other tile, and it is sent with the threshold one
+    // above that score and then at it, so a pixel taken in place of a zero
+    // moves the tile across.
+    begin
+      int score [];
+      int last;
+      bit found;
+      found = 0;
+      configure_geometry(64, 32);
+      for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+        level = dark_levels(64, 32);
+        for (int by = 0; by < level.rows; by++)
+          for (int bx = 0; bx < level.columns; bx++)
+            level.set(by, bx, rng.range(30, 220));
+        frame = make_frame(64, 32, level);
+        trial_scores(frame, score);
+        last = score[14];
+        found = last < 127;
+        for (int tx = 0; tx < 14; tx++) if (score[tx] >= last) found = 0;
+      end
+      if (!found) fail("stimulus: no frame in which the last tile scores highest");
+      set_threshold(last + 1);
+      send_frame(frame);
+      wait_quiet(60000);
+      check_counters("edge padding, threshold above the last tile");
+      set_threshold(last);
+      send_frame(frame);
+      wait_quiet(60000);
+      check_counters("edge padding, threshold at the last tile");
+    end
+
+    // C2 sums just over the byte
+    // Every C2 bias is 32,767, so each sum lies just over it and must clamp
+    // to 255 in every lane. Output 0 adds all 32 C2 totals, which the clamp
+    // fixes, and T3 = 9 keeps it within range, so a sum taken modulo the
+    // byte in any lane lowers its score.
+    begin
+      for (int o = 0; o < classifier_channels; o++) begin
+        weights.set_half_c(178 + (o >> 4), o % 16, 32767);
+        weights.set_byte_c(144 + o, 0, 1);
+        weights.set_half_c(180 + (o >> 4), o % 16, -32768);
+      end
+      staged_valid = 0;
+      for (int word = 144; word < 182; word++)
+        if (word < 176 || word >= 178) load_word(1, word, weights.classifier_word[word], 0);
+      model.load_weights(weights);
+      cfg_t3 = 9;
+      reg_write_word(ADDR_CLASSIFIER_CONFIG, classifier_config());
+      frame = make_frame(64, 32, all_bright(64, 32));
+      set_threshold(median_score(frame));
+      send_frame(frame);
+    end
     finish_checks();
     check_counters("downscale");
   endtask
@@ -987,10 +1070,32 @@
     check_counters("after rst_isp_n between lines");
     frame = make_frame(64, 32, level);
     send_frame(frame, line_time, 0);
+
+    // Reset just behind the beat that completes tile row 0 of a 48-line
+    // frame, two and a half and three and a half core cycles after the
+    // first core edge that follows its transfer. The beat has then crossed,
+    // but the row's last words are still on their way to the proposal
+    // network. The row was complete before the frame was abandoned, so it is
+    // scored.
+    configure_geometry(64, 48);
+    level = tiles_lit(64, 48, '{1, 6, 12});
+    for (int k = 0; k < 2; k++) begin
+      real first_edge;
+      frame = make_frame(64, 48, level);
+      send_lines(frame, 0, 31, 0, 0);
+      first_edge = core_start + ($floor(($realtime - core_start) / core_period) + 1.0) * core_period;
+      #(first_edge + (2.5 + k) * core_period - INPUT_DELAY - $realtime);
+      rst_isp_n = 1'b0;
+      #(RESET_MINIMUM);
+      rst_isp_n = 1'b1;
+      #(ISP_RESUME + 10.0);
+      wait_quiet(60000);
+      check_counters($sformatf("after rst_isp_n behind tile row 0, %0d.5 cycles", 2 + k));
+    end
     stop_background();
     finish_checks();
     check_counters("reset_isp");
-    if (model.frames_abandoned != 3) fail("stimulus: three abandoned frames expected");
+    if (model.frames_abandoned != 5) fail("stimulus: five abandoned frames expected");
   endtask
 
   // RESET OF THE REGISTER PORT
