@@ -21,7 +21,7 @@ route: groute
 # Repairs what extracted timing still misses on the routed database. With
 # nothing to repair it writes the routed database unchanged.
 eco: route
-	$(call stage,eco,flow/eco.tcl $(BACK_INPUTS) $(FLOW_BUILD)/route.key,$(FLOW_SDC),$(FLOW_BUILD)/eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,flow/eco.tcl flow/eco_procs.tcl $(BACK_INPUTS) $(FLOW_BUILD)/route.key,$(FLOW_SDC),$(FLOW_BUILD)/eco.odb,$(OPENROAD) flow/eco.tcl)
 
 # DRIVE SWAP
 # Drivers of the load pins that are still over their slew limit take the SLVT
@@ -40,20 +40,22 @@ finish: $(FINISH_FROM)
 # relative to the DEF's folder, where KLayout looks for them: from anywhere
 # else the vias are lost with only a warning, so any warning but the DEF's
 # units and the empty fakeram cells (they have no layout) stops the rule.
-STREAM := { $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(FLOW_BUILD)/klayout.lyt \
-	  --lef-files $$(cat build/tech/lef.list) --reference-dir $(FLOW_BUILD) && \
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=foehn_roi -rd in_def=$(FLOW_BUILD)/final.def \
-	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(FLOW_BUILD)/final.gds \
-	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	  2>&1 | tee $(FLOW_BUILD)/stream.log && \
-	! grep -i 'warn' $(FLOW_BUILD)/stream.log | grep -v -e 'DEF UNITS' -e 'GDS_ALLOW_EMPTY'; }
+stream = { $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $$(cat build/tech/lef.list) --reference-dir $(1) && \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=foehn_roi -rd in_def=$(1)/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(1)/final.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(1)/stream.log && \
+	! grep -i 'warn' $(1)/stream.log | grep -v -e 'DEF UNITS' -e 'GDS_ALLOW_EMPTY'; }
 
 gds: finish
-	$(call stage,gds,$(FLOW_BUILD)/finish.key build/tech/lef.list,$(FLOW_HOME),$(FLOW_BUILD)/final.gds,$(STREAM))
+	$(call stage,gds,$(FLOW_BUILD)/finish.key build/tech/lef.list,$(FLOW_HOME),$(FLOW_BUILD)/final.gds,$(call stream,$(FLOW_BUILD)))
 
 # CLOCK CHECK
 # Every corner and mode on the final database and its extracted parasitics.
-check-clock: finish
+# An ECO's folder (FLOW_BUILD=build/eco1/flow) holds no release stage, so it
+# is checked as its own target left it.
+check-clock: $(if $(filter build/eco%,$(FLOW_BUILD)),,finish)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock.log
