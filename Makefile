@@ -21,21 +21,23 @@ FLOW_INPUTS := flow/common.tcl flow/settings.tcl $(TECH_INPUTS) $(sort $(wildcar
 RTL_INPUTS := design.json $(sort $(wildcard rtl/*.sv rtl/*.v))
 
 # A stage runs again only when the content of its inputs, or a setting named in its key,
-# has changed. File dates mean nothing here, since every checkout is laid anew.
-# $(call stage,NAME,INPUT FILES,KEY SETTINGS,OUTPUT,COMMAND)
+# has changed. File dates mean nothing here, since every checkout is laid anew. Its key
+# and log go to FOLDER, $(FLOW_BUILD) unless given.
+# $(call stage,NAME,INPUT FILES,KEY SETTINGS,OUTPUT,COMMAND[,FOLDER])
 define stage
-	@mkdir -p $(LOGS)
+	@mkdir -p $(or $(6),$(FLOW_BUILD))/logs
 	@key=$$({ sha256sum $(2); echo "$(3)"; } | sha256sum | cut -c1-64); \
-	stamp=$(FLOW_BUILD)/$(1).key; \
+	stamp=$(or $(6),$(FLOW_BUILD))/$(1).key; \
+	log=$(or $(6),$(FLOW_BUILD))/logs/$(1).log; \
 	if [ -f "$$stamp" ] && [ "$$(cat $$stamp)" = "$$key" ] && [ -e "$(4)" ]; then \
 	  echo "$(1): up to date"; \
 	else \
 	  rm -f $$stamp; \
-	  echo "$(1): running, log in $(LOGS)/$(1).log"; \
+	  echo "$(1): running, log in $$log"; \
 	  start=$$(date +%s); \
-	  if ! $(5) > $(LOGS)/$(1).log 2>&1; then \
-	    tail -n 30 $(LOGS)/$(1).log; \
-	    echo "$(1): FAILED, see $(LOGS)/$(1).log" >&2; \
+	  if ! $(5) > $$log 2>&1; then \
+	    tail -n 30 $$log; \
+	    echo "$(1): FAILED, see $$log" >&2; \
 	    exit 1; \
 	  fi; \
 	  echo "$$key" > $$stamp; \

@@ -50,3 +50,22 @@ eco1-synth: eco1-source tech
 	    || { tail -n 30 $(ECO_BUILD)/logs/synth.log; exit 1; }; \
 	  echo "$$key" > $$stamp; \
 	fi
+
+# ECO LAYOUT
+# From the release's final database into $(ECO_BUILD)/flow. The release's
+# stages come first, so that the ECO always starts from a complete release.
+# Each step keys on its scripts and on the step before it. Fill and the final
+# files are the release's finish stage on the repaired database, and the GDS
+# its stream recipe in the ECO's folder.
+.PHONY: eco1
+
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_INPUTS := flow/eco1.tcl flow/eco_procs.tcl flow/eco_patch.py flow/scan.tcl $(BACK_INPUTS)
+ECO_RUN := FLOW_BUILD=$(ECO_FLOW) ECO1_START=$(FLOW_BUILD) ECO1_SYNTH=$(ECO_BUILD)/synth/foehn_roi.v
+
+eco1: gds eco1-synth
+	$(call stage,eco1_patch,$(ECO_INPUTS) $(FLOW_BUILD)/gds.key $(ECO_BUILD)/synth.key,$(FLOW_SDC),$(ECO_FLOW)/eco1_patch.odb,$(ECO_RUN) ECO1_STEP=patch $(OPENROAD) flow/eco1.tcl,$(ECO_FLOW))
+	$(call stage,eco1_repair,$(ECO_INPUTS) $(ECO_FLOW)/eco1_patch.key,$(FLOW_SDC),$(ECO_FLOW)/eco1_repair.odb,$(ECO_RUN) ECO1_STEP=repair $(OPENROAD) flow/eco1.tcl,$(ECO_FLOW))
+	$(call stage,eco1_finish,flow/finish.tcl $(BACK_INPUTS) $(ECO_FLOW)/eco1_repair.key,eco1_repair,$(ECO_FLOW)/final.odb,FLOW_BUILD=$(ECO_FLOW) FINISH_FROM=eco1_repair $(OPENROAD) flow/finish.tcl,$(ECO_FLOW))
+	$(call stage,eco1_gds,$(ECO_FLOW)/eco1_finish.key build/tech/lef.list,$(FLOW_HOME),$(ECO_FLOW)/final.gds,$(call stream,$(ECO_FLOW)),$(ECO_FLOW))
+	$(call stage,eco1_report,$(ECO_INPUTS) $(ECO_FLOW)/eco1_finish.key,$(FLOW_SDC),$(ECO_FLOW)/reports/eco1.rpt,$(ECO_RUN) ECO1_STEP=report $(OPENROAD) flow/eco1.tcl,$(ECO_FLOW))
