@@ -73,11 +73,11 @@ pdn: floorplan
 
 # PLACEMENT
 place: pdn
-	$(call stage,place,flow/place.tcl flow/scan.tcl $(FLOW_INPUTS) $(FLOW_BUILD)/pdn.key,$(FLOW_SDC),$(FLOW_BUILD)/place.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,place,flow/place.tcl flow/scan.tcl flow/clock_tree.tcl $(FLOW_INPUTS) $(FLOW_BUILD)/pdn.key,$(FLOW_SDC),$(FLOW_BUILD)/place.odb,$(OPENROAD) flow/place.tcl)
 
 # The placement script up to stitched and legalized global placement, for CI.
 ci-place: pdn
-	$(call stage,ci_place,flow/place.tcl flow/scan.tcl $(FLOW_INPUTS) $(FLOW_BUILD)/pdn.key,$(FLOW_SDC),$(FLOW_BUILD)/ci_place.odb,PLACE_STOP=global $(OPENROAD) flow/place.tcl)
+	$(call stage,ci_place,flow/place.tcl flow/scan.tcl flow/clock_tree.tcl $(FLOW_INPUTS) $(FLOW_BUILD)/pdn.key,$(FLOW_SDC),$(FLOW_BUILD)/ci_place.odb,PLACE_STOP=global $(OPENROAD) flow/place.tcl)
 
 # CLOCK TREE, ROUTING AND FINISH
 include flow/back.mk

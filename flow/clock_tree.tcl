@@ -289,6 +289,65 @@ proc build_clock_tree {root prefix leaf_size} {
   return $built
 }
 
+# GATE COPIES
+# A gate is copied to each group of at most gate_leaf_sinks of its registers,
+# and each copy is placed at its group's centroid with its clock input on
+# clock_net. Placement makes the copies, so that it times and buffers the
+# enable nets that the block will have, and the tree stage splits again only
+# a group that placement has spread. Returns the number of new copies.
+set gate_cell ICGx3_ASAP7_75t_L    ;# drives a leaf group about as fast as the leaf buffer
+set gate_leaf_sinks 16
+set gate_leaf_span 32.0
+
+proc copy_clock_gate {gate clock_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::gate_cell]
+  set output [[$gate findITerm GCLK] getNet]
+  set gated {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_tree_cell [$iterm getInst]] || [is_clock_gate [$iterm getInst]]} {
+      fail "[plain_name [$iterm getInst]] stands between [plain_name $gate] and its registers"
+    }
+    lappend gated $iterm
+  }
+  $gate swapMaster $master
+
+  set copies 0
+  set number 0
+  foreach cluster [leaf_clusters $gated $::gate_leaf_sinks $::gate_leaf_span] {
+    lassign [centroid $cluster] x y
+    if {$number == 0} {
+      set copy $gate
+      set net $output
+    } else {
+      set base [clean_name [plain_name $gate]]_copy
+      set index $number
+      while {[$block findInst ${base}_$index] ne "NULL"} {
+        incr index
+      }
+      set copy [odb::dbInst_create $block $master ${base}_$index]
+      $copy setSourceType TIMING
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm CLK] connect $clock_net
+      set net [odb::dbNet_create $block ${base}_${index}_clock]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      incr copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach entry $cluster {
+      [lindex $entry 2] disconnect
+      [lindex $entry 2] connect $net
+    }
+    incr number
+  }
+  return $copies
+}
+
 proc clean_name {name} {
   return [regsub -all {[^A-Za-z0-9_]+} $name _]
 }

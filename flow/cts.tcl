@@ -38,15 +38,12 @@ set_wire_rc -clock -layers $clock_trunk_layers
 # free registers and for each memory, and for gated registers a copy of their
 # gate, so that a gated register sees as many cells from the port as a free
 # one. The leaf drivers' inputs are then the sinks of one tree from the port.
-set gate_cell ICGx3_ASAP7_75t_L    ;# drives a leaf group about as fast as the leaf buffer
 
 # Leaf groups by driver. A gate copy drives more slowly than the leaf buffer:
 # on run F1 every clock pin over 60 ps at tt sat behind a gate with 17 to 25
 # registers.
 set buffer_leaf_sinks 24
 set buffer_leaf_span 40.0
-set gate_leaf_sinks 16
-set gate_leaf_span 32.0
 # Only the core clock's trunk takes the trunk rule. On run F10 the ISP and
 # register clocks reached their registers at 140 and 89 ps with port skew of
 # 10.6 and 4.1 ps at SS, against 250 and 500 ps allowed, and their wide root
@@ -82,43 +79,7 @@ foreach clock {clk_core clk_isp clk_reg} {
 
   set copies 0
   foreach gate $clock_gates {
-    set output [[$gate findITerm GCLK] getNet]
-    set gated {}
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[is_tree_cell [$iterm getInst]] || [is_clock_gate [$iterm getInst]]} {
-        fail "[plain_name [$iterm getInst]] stands between [plain_name $gate] and its registers"
-      }
-      lappend gated $iterm
-    }
-    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
-    set number 0
-    foreach cluster [leaf_clusters $gated $gate_leaf_sinks $gate_leaf_span] {
-      lassign [centroid $cluster] x y
-      if {$number == 0} {
-        set copy $gate
-        set net $output
-      } else {
-        set copy [odb::dbInst_create $block [[ord::get_db] findMaster $gate_cell] \
-          [clean_name [plain_name $gate]]_copy_$number]
-        $copy setSourceType TIMING
-        foreach pin {ENA SE} {
-          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        [$copy findITerm CLK] connect $root
-        set net [odb::dbNet_create $block [clean_name [plain_name $gate]]_copy_${number}_clock]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        incr copies
-      }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      foreach entry $cluster {
-        [lindex $entry 2] disconnect
-        [lindex $entry 2] connect $net
-      }
-      incr number
-    }
+    incr copies [copy_clock_gate $gate $root]
   }
 
   # A memory clock pin takes the root buffer: with the leaf buffer, the

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+source flow/tech/clock_cells.tcl
 source flow/tech/margins.tcl
 source flow/scan.tcl
 
@@ -31,6 +33,22 @@ stitch_scan_chains [file join $flow_dir scan_chains.tsv]
 global_connect
 check_supply_pins
 check_constraints
+
+# GATE COPIES
+# Each clock gate is copied to its leaf groups now, as the tree stage would,
+# so that repair and the stage's timing see every copy's enable pin at its
+# place. Before, an enable net drove one gate at placement and about ten
+# copies spread over the die after the tree (run F11: the gate enables read
+# 285 ps optimistic at placement).
+set copies 0
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_clock_gate $inst]} continue
+  incr copies [copy_clock_gate $inst [[$inst findITerm CLK] getNet]]
+  incr gates
+}
+puts "gate copies: $gates gates, $copies copies"
+global_connect
 
 # CI STOP
 # CI runs the flow through global placement, legalized so that the floorplan
