@@ -8,6 +8,24 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# GATE CLOCK PINS
+# Each gate copy drives a leaf group, so the tree reaches its clock pin one
+# leaf stage before its registers: 36.8 ps at SS on run F11's routed layout
+# (median of 1,012 gates, 19 to 54 ps). Until the tree is built, the gates'
+# clock pins get that lead. The register clock pins are set to the plain edge
+# first, because a gate's ideal latency would otherwise pass on to them. A pin
+# latency also stops propagation at the pin, so these are removed again when
+# the constraints are read after the tree.
+set register_clock_pins [all_registers -clock_pins]
+set gate_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_clock_latency $register_clock_pins
+    unset_clock_latency $gate_clock_pins
+} else {
+    set_clock_latency 0 $register_clock_pins
+    set_clock_latency -37 $gate_clock_pins
+}
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
