@@ -1187,7 +1187,11 @@ leaf drivers, eight or nine to each. A leaf driver is a ``BUFx12f`` for up to
 registers, or the buffer of one memory, and no group spans more than 40 um
 (32 um for a gated group). A gate copy drives more slowly than the leaf
 buffer, and on run F1 every clock pin over 60 ps at TT sat behind a gate with
-17 to 25 registers. Leaf drivers that are more than 30 ps early get ``BUFx4``
+17 to 25 registers. The gate copies are made at placement, right after global
+placement, from the same grouping, so that placement's repair buffers the
+enable nets that the block will have and its timing reads them. The tree
+stage splits a group again only where legalization has spread it beyond
+32 um. Leaf drivers that are more than 30 ps early get ``BUFx4``
 pads of about 28 ps each at their input, never more than their lead, since a
 padded group that overshoots sets the insertion delay of the whole tree.
 

@@ -295,6 +295,9 @@ proc build_clock_tree {root prefix leaf_size} {
 # clock_net. Placement makes the copies, so that it times and buffers the
 # enable nets that the block will have, and the tree stage splits again only
 # a group that placement has spread. Returns the number of new copies.
+#
+# A gate copy drives more slowly than the leaf buffer: on run F1 every clock
+# pin over 60 ps at TT sat behind a gate with 17 to 25 registers.
 set gate_cell ICGx3_ASAP7_75t_L    ;# drives a leaf group about as fast as the leaf buffer
 set gate_leaf_sinks 16
 set gate_leaf_span 32.0

@@ -38,10 +38,10 @@ set_wire_rc -clock -layers $clock_trunk_layers
 # free registers and for each memory, and for gated registers a copy of their
 # gate, so that a gated register sees as many cells from the port as a free
 # one. The leaf drivers' inputs are then the sinks of one tree from the port.
+# Placement has made the gate copies already, and copy_clock_gate only splits
+# a group that legalization has spread.
 
-# Leaf groups by driver. A gate copy drives more slowly than the leaf buffer:
-# on run F1 every clock pin over 60 ps at tt sat behind a gate with 17 to 25
-# registers.
+# Leaf groups of free registers (gated groups: flow/clock_tree.tcl)
 set buffer_leaf_sinks 24
 set buffer_leaf_span 40.0
 # Only the core clock's trunk takes the trunk rule. On run F10 the ISP and
