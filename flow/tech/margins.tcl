@@ -3,41 +3,51 @@
 # that it is no more than 20 ps optimistic against routed, extracted slack at
 # SS on the 200 worst endpoints (scripts/stage_margins.tcl). Each stage is read
 # as its reports have it: synthesis with the wire load by load count, synthesis
-# and placement with the tree's planned sink window in the setup uncertainty,
-# and the tree stage on the global routes of its database. "setup" is the
-# margin of register endpoints. Two endpoint classes have margins of their own:
+# and placement with the tree's planned sink window in the setup uncertainty
+# and the gates' lead on their clock pins, and the tree stage on the global
+# routes of its database. "setup" is the margin of register endpoints. Two
+# endpoint classes have margins of their own:
 #
-#   gate_enable   the ENA pin of a clock gate. The tree stage copies each gate
-#                 to its leaves, so before the tree one enable net drives one
+#   gate_enable   the ENA pin of a clock gate. Placement copies each gate to
+#                 its leaf groups, so at synthesis one enable net drives one
 #                 gate, and its wire and fan-out are unseen.
 #   memory_input  a data, address or enable pin of a memory macro. The macro
 #                 inputs take the hold buffers that the tree stage and global
 #                 routing add ahead of them (50 ps of hold at every corner).
 #
-# Values: the fit of run F10 (scripts/fit_tables.py margins, by class, on
-# runs/tables/margins_f10.tcl), plus 10 ps for the spread that a new tree and
-# route add, as between the fits of runs F4 and F6.
+# Values: the largest fit of the runs that read a class as the flow now does
+# (scripts/fit_tables.py margins on runs/tables/margins_f10.tcl and
+# margins_f11.tcl), plus the largest change of a fit between runs F10 and F11
+# at that stage: 60 ps at synthesis (registers), 0 at placement (registers),
+# 15 at the tree stage (gate enables) and 15 at global route (registers).
+# The gate clock pins' lead before the tree (constraints/foehn_roi_common.sdc)
+# lowers every earlier gate-enable fit by its 37 ps. Placement now makes the
+# gate copies, so no earlier fit applies to its gate enables: their fit is
+# trial run T1's placement against F11's routed slack, and their allowance
+# the tree stage's, because placement now reads the copies' enable nets as
+# the tree stage reads them before it repairs.
 #
-#   stage         class          F10 fit  margin
-#   synthesis     register         260     270
-#                 gate enable      340     350
-#                 memory input     400     410
-#   placement     register           0      10
-#                 gate enable      255     265
-#                 memory input     250     260
-#   clock_tree    register           5      15
-#                 gate enable        0      10
-#                 memory input      15      25
-#   global_route  register           5      15
-#                 gate enable        0      10
-#                 memory input      30      40
+#   stage         class          F10   F11   T1   allowance  margin
+#   synthesis     register       260   200    -      60        320
+#                 gate enable    303   313    -      60        375
+#                 memory input   400     -    -      60        460
+#   placement     register         0     0    0       0          0
+#                 gate enable      -     -   15      15         30
+#                 memory input   250     -    -       0        250
+#   clock_tree    register         5    15    -      15         30
+#                 gate enable      0    15    -      15         30
+#                 memory input    15     -    -      15         30
+#   global_route  register         5    20    -      15         35
+#                 gate enable      0     0    -      15         15
+#                 memory input    30     -    -      15         45
 #
-# Hold values are not fitted.
+# No memory input was among F11's 200 worst endpoints. Hold values are not
+# fitted.
 set stage_margins {
-    synthesis    {setup 270 hold 0  gate_enable 350 memory_input 410}
-    placement    {setup 10  hold 0  gate_enable 265 memory_input 260}
-    clock_tree   {setup 15  hold 20 gate_enable 10  memory_input 25}
-    global_route {setup 15  hold 10 gate_enable 10  memory_input 40}
+    synthesis    {setup 320 hold 0  gate_enable 375 memory_input 460}
+    placement    {setup 0   hold 0  gate_enable 30  memory_input 250}
+    clock_tree   {setup 30  hold 20 gate_enable 30  memory_input 30}
+    global_route {setup 35  hold 10 gate_enable 15  memory_input 45}
 }
 
 # REPAIR MARGINS
