@@ -250,6 +250,7 @@ proc build_clock_tree {root prefix leaf_size} {
   set middle [centroid $entries]
 
   set built {}
+  set memory_nets {}
   set parents [list [list $root 0 [expr {[llength $leaves] - 1}]]]
   foreach level $levels {
     set span [expr {1 << ($depth - $level)}]
@@ -270,10 +271,30 @@ proc build_clock_tree {root prefix leaf_size} {
       for {set start $first} {$start <= $last} {incr start $span} {
         set points [concat {*}[lrange $leaves $start [expr {$start + $span - 1}]]]
         if {![llength $points]} continue
+
+        # A memory's leaf buffer stands at the macro's pin edge, away from the
+        # logic of its group, so at the bottom level the memories of a group
+        # get a buffer of their own. On trial run T1 a bottom net that
+        # reached three memories and seven logic drivers took 70.6 ps on its
+        # global routes against about 35 ps for the others.
+        set memories {}
+        if {$level == $depth} {
+          set memories [lmap point $points {expr {[is_memory_driver [lindex $point 2]] ? $point : [continue]}}]
+          if {[llength $memories] == [llength $points]} {
+            set memories {}
+          } elseif {[llength $memories]} {
+            set points [lmap point $points {expr {[is_memory_driver [lindex $point 2]] ? [continue] : $point}}]
+          }
+        }
         set location [expr {$level == 0 ? $middle : [centroid $points]}]
         set net [add_clock_buffer $master ${prefix}_l${level}_$start $location $parent_net]
         lappend nodes [list $net $start [expr {$start + $span - 1}]]
         lappend nets $net
+        if {[llength $memories]} {
+          set memory_net [add_clock_buffer $master ${prefix}_l${level}_${start}_memory [centroid $memories] $parent_net]
+          lappend nets $memory_net
+          dict set memory_nets $start $memory_net
+        }
       }
     }
     lappend built $level $nets
@@ -283,10 +304,81 @@ proc build_clock_tree {root prefix leaf_size} {
   foreach node $parents {
     lassign $node net first
     foreach entry [lindex $leaves $first] {
-      [lindex $entry 2] connect $net
+      if {[dict exists $memory_nets $first] && [is_memory_driver [lindex $entry 2]]} {
+        [lindex $entry 2] connect [dict get $memory_nets $first]
+      } else {
+        [lindex $entry 2] connect $net
+      }
     }
   }
   return $built
+}
+
+# The leaf buffer of a memory's clock pin, which flow/cts.tcl names memory_*.
+proc is_memory_driver {iterm} {
+  return [string match "memory_*" [[$iterm getInst] getName]]
+}
+
+# GATE COPIES
+# A gate is copied to each group of at most gate_leaf_sinks of its registers,
+# and each copy is placed at its group's centroid with its clock input on
+# clock_net. Placement makes the copies, so that it times and buffers the
+# enable nets that the block will have, and the tree stage splits again only
+# a group that placement has spread. Returns the number of new copies.
+#
+# A gate copy drives more slowly than the leaf buffer: on run F1 every clock
+# pin over 60 ps at TT sat behind a gate with 17 to 25 registers.
+set gate_cell ICGx3_ASAP7_75t_L    ;# drives a leaf group about as fast as the leaf buffer
+set gate_leaf_sinks 16
+set gate_leaf_span 32.0
+
+proc copy_clock_gate {gate clock_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::gate_cell]
+  set output [[$gate findITerm GCLK] getNet]
+  set gated {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_tree_cell [$iterm getInst]] || [is_clock_gate [$iterm getInst]]} {
+      fail "[plain_name [$iterm getInst]] stands between [plain_name $gate] and its registers"
+    }
+    lappend gated $iterm
+  }
+  $gate swapMaster $master
+
+  set copies 0
+  set number 0
+  foreach cluster [leaf_clusters $gated $::gate_leaf_sinks $::gate_leaf_span] {
+    lassign [centroid $cluster] x y
+    if {$number == 0} {
+      set copy $gate
+      set net $output
+    } else {
+      set base [clean_name [plain_name $gate]]_copy
+      set index $number
+      while {[$block findInst ${base}_$index] ne "NULL"} {
+        incr index
+      }
+      set copy [odb::dbInst_create $block $master ${base}_$index]
+      $copy setSourceType TIMING
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm CLK] connect $clock_net
+      set net [odb::dbNet_create $block ${base}_${index}_clock]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      incr copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach entry $cluster {
+      [lindex $entry 2] disconnect
+      [lindex $entry 2] connect $net
+    }
+    incr number
+  }
+  return $copies
 }
 
 proc clean_name {name} {
