@@ -416,6 +416,14 @@ slack at SS:
 - Before the tree is built, the constraints add the tree's planned sink window
   of 80 ps to the 28 ps of setup uncertainty (Foehn-ROI plan, Uncertainty and
   OCV), because ideal clocks cannot show the skew that the tree will have.
+- Before the tree is built, every clock gate's clock pin also leads the plain
+  edge by 37 ps, the median lead of a gate copy's clock pin on its registers in
+  run F11's routed layout (19 to 54 ps over 1,012 gates), and the register
+  clock pins are held at the plain edge. Both are removed when the tree is
+  built, since a pin latency would stop propagation.
+- Placement makes the gate copies right after global placement, from the tree
+  builder's own grouping (Foehn-ROI plan, Tree levels), so its repair and
+  report see every copy's enable pin at its place.
 - Synthesis timing (``flow/synth_timing.tcl``) gives every net with loads the
   median wire capacitance of placed nets with as many loads
   (``flow/tech/wire_load.tcl``): 0.10 fF at one load, 1.0 fF at three, 3.1 fF
@@ -426,14 +434,25 @@ slack at SS:
   makes first from its database, before it repairs anything. The tree stage
   itself repairs on the placement estimate.
 
-Two endpoint classes have margins of their own. The enables of the clock-gate
-copies are one short net before the tree stage makes the copies, and the
-memory write-data inputs take the tree stage's hold buffers and detoured
-routes into the macros' pin edges (runs/f1_margin_causes.rst).
+Two endpoint classes have margins of their own. At synthesis a gate's enable
+is one short net to one gate, which placement replaces with about ten copies,
+and the memory write-data inputs take the tree stage's hold buffers and
+detoured routes into the macros' pin edges (runs/f1_margin_causes.rst).
 
-The predicting margins are F10's fit under these readings plus 10 ps, the
-spread between the fits of runs F4 and F6, which share every stage database
-up to detailed routing. The tree and global-route stages repair to margins of
+The predicting margins for the next whole run are the largest fit of the runs
+that read a class as the flow now does, plus the largest change of a fit
+between runs F10 and F11 at that stage, which is the spread between two whole
+runs, rounded up to 5 ps: 60 ps at synthesis (registers), 0 at placement (registers), 15 ps at
+the tree stage (gate enables) and 15 ps at global route (registers). The
+gates' lead lowers the earlier gate-enable fits at synthesis by exactly 37 ps.
+No earlier fit applies to the gate enables at placement, since the copies
+change what placement reads, so their fit comes from trial run T1 (F11's
+global placement with the copies made at placement) against F11's routed
+slack, and their allowance is the tree stage's, because placement now reads
+the copies' enable nets as the tree stage reads them before it repairs. T1's
+most optimistic gate enable at placement read 32.4 ps over F11's routed slack
+with the lead (69.4 ps without it), where F11's own placement read 303.2 ps.
+The tree and global-route stages repair to margins of
 their own, those of run F10, which gave +38.9 ps of routed setup. Where a
 class's repair margin exceeds the register margin, the difference is set as
 extra setup uncertainty on the memory clock pins during repair. A gate's clock
@@ -449,34 +468,35 @@ gate-enable repair margin exceeds the register margin.
      - memory inputs
      - repair (registers, gates, memories)
    * - synthesis
-     - 270
-     - 350
-     - 410
+     - 320 (F10 260, F11 200, +60)
+     - 375 (F11 313 with the lead, +60)
+     - 460 (F10 400, +60)
      - no repair
    * - placement
-     - 10
-     - 265
-     - 260
+     - 0 (F10, F11 and T1 0, +0)
+     - 30 (T1 15, +15)
+     - 250 (F10 250, +0)
      - no repair
    * - clock tree
-     - 15
-     - 10
-     - 25
+     - 30 (F11 15, +15)
+     - 30 (F11 15, +15)
+     - 30 (F10 15, +15)
      - 70, 30, 115
    * - global route
-     - 15
-     - 10
-     - 40
+     - 35 (F11 20, +15)
+     - 15 (F10 and F11 0, +15)
+     - 45 (F10 30, +15)
      - 55, 10, 40
 
-Run F11 is the first that the table was not fitted to. Synthesis stays
+The margins of release 1.2 were F10's fit plus 10 ps, and run F11, the first
+that they were not fitted to, gave the figures below. Synthesis stays
 within the target, at 19.5 ps, and three stages miss it: placement by 18.2 ps
 on the enables of clock-gate copies, whose fit rose from 255 ps on F10 to
 285 ps, and the tree stage and global route by 1.2 ps. The 10 ps allowed for
 the spread between runs was too little for the gate enables before the tree,
 where one enable net drives one gate that the tree stage replaces with about
-ten copies. F11's fit is in ``runs/tables/margins_f11.tcl``, and a table of
-the larger of the F10 and F11 fits plus 10 ps has not been run.
+ten copies. F11's fit is in ``runs/tables/margins_f11.tcl``. The table above
+has not yet been checked on a whole run.
 
 .. list-table:: Most optimistic endpoint, ps, on F11 (limit 20)
    :header-rows: 1

@@ -1,0 +1,121 @@
+T1 and T2: gate copies at placement
+===================================
+
+Trial T1 resumes run F11 from its global placement (``global_place.odb``)
+with the placement of commit 177d14e, which makes the clock-gate copies right
+after global placement from the tree builder's own grouping, and runs the
+flow of that branch to the final layout at 8 threads. Every stage after the
+tree read the constraints of commit 920a3ad, whose only change after the tree
+is that the gates' clock-pin lead is removed again, so those stages time as
+before. T1 is a trial: it is not a whole run, and its figures judge the
+change, not a release.
+
+Cause
+-----
+
+On F11 the tree stage gave the core clock's 91 gates 921 copies. Before the
+tree an enable net drove one gate, and after it about ten copies spread over
+the die: the lane group gate of the classifier drove 56. Placement read
+those enables up to 303.2 ps over their routed slack, which no margin can
+predict, and placement's repair never buffered the nets that the block has.
+
+Fix
+---
+
+- Placement copies each gate to its leaf groups of at most 16 registers
+  within 32 um (``copy_clock_gate`` in ``flow/clock_tree.tcl``, which the
+  tree stage also calls). On T1 placement made 975 copies of 108 gates and
+  the tree stage one more, where F11's tree stage made 921 of 91. Placement
+  still does not repair timing, so the stage reads the enables of the wide
+  gates as they are before repair (-216.2 ps on the row buffer's data gate).
+- The constraints before the tree give every gate's clock pin a lead of
+  37 ps, the median by which a copy's clock pin leads its registers on F11's
+  routed layout (19 to 54 ps over 1,012 gates), with the register clock pins
+  held at the plain edge, since a gate's ideal latency would otherwise reach
+  them. Read again on T1's placement, every gate enable lost exactly 37.0 ps
+  and no other endpoint moved.
+
+Results
+-------
+
+The 25 gate enables among F11's 200 worst routed endpoints, read at placement
+against F11's routed slack (F11's placement reads a copy at its original):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - most optimistic, ps
+     - mean, ps
+     - fit in 5 ps steps
+   * - F11's placement
+     - 303.2
+     - 172.6
+     - 285
+   * - T1's placement
+     - 69.4
+     - -90.6
+     - 50
+   * - T1's placement with the lead
+     - 32.4
+     - -127.6
+     - 15
+
+The 175 registers among them read at most 12.5 ps optimistic on T1 (10.8 on
+F11). The stages after placement, against F11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F11
+     - T1
+   * - placement: worst setup, TNS at SS (no repair)
+     - -129.3 ps, -19.2 ns
+     - -216.2 ps, -31.4 ns
+   * - placement: utilization
+     - 56.59%
+     - 57.22%
+   * - tree stage: insertion and skew at SS, placement estimate
+     - 315.2, 31.6 ps
+     - 314.9, 33.0 ps
+   * - tree stage: setup after repair
+     - +62.1 ps
+     - +69.2 ps
+   * - global route: setup before repair
+     - -37.2 ps
+     - -79.4 ps
+   * - global route: setup and hold after repair
+     - +46.6, +10.0 ps
+     - +55.0, +10.1 ps
+   * - global route: insertion and skew at SS, on the global routes
+     - 307.1, 53.8 ps
+     - 321.0, 69.1 ps
+   * - routed and extracted: insertion and skew at SS
+     - 321.1, 47.5 ps
+     - 350.7, 78.0 ps
+
+Clock insertion
+---------------
+
+T1's routed core clock reached 350.7 ps at SS, over the 350 ps limit. The
+latest sinks (``u_proposal.queue_storage`` behind ``_126487__copy_5`` and
+``leaf_clk_core_50``) sit on the bottom tree net ``tree_clk_core_l7_72``,
+which fed three memory leaf buffers at the row-buffer macros' pin edges and
+seven logic drivers. That net took 71.9 ps on T1 and 51.7 ps on F11 with two
+memories, while nets without a memory took about 32 to 36 ps. The pads
+behind it were slower too, from the worse slew. The placement estimate of
+the tree stage does not show it (latest group 314.5 ps on both runs), and the
+global routes do (70.6 ps on that net).
+
+The tree builder now gives the memory leaf buffers of a bottom group a bottom
+buffer of their own (``build_clock_tree`` in ``flow/clock_tree.tcl``). Trial
+T2 builds the tree with it on T1's placed database and is judged at global
+route, before repair.
+
+What was not run
+----------------
+
+- T1 shares F11's global placement, so it shows the effect of the copies and
+  not the spread of a new global placement.
+- T2 was not routed.

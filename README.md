@@ -29,8 +29,11 @@ runs/final_routing.png.
 ## Targets and results
 
 Figures come from run F11 and its sign-off, recorded in runs/signoff.csv,
-unless another run is named. F11 is commit d8a1ce0; later commits change
-only documents and records. The runs are recorded in runs/runs.rst.
+unless another run is named. F11 is commit d8a1ce0. Later commits change the
+flow, the constraints before the tree, the testbench and the stage margins
+for release 1.3, and add ECO 1 for release 1.4 (see Work towards releases 1.3
+and 1.4 below); no whole run has carried them yet, so no figure below comes
+from them. The runs are recorded in runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -84,6 +87,34 @@ trunk's drawn outline and never routes a trunk net again, puts only the core
 clock's trunk under the trunk rule, repairs slews at global route to 35%
 below the limit, reads the stage margins from the flow's own reports, and
 specifies and checks the record latency at the detection port.
+
+## Work towards releases 1.3 and 1.4
+
+Release 1.3 is to come from one clean `make signoff` that also builds ECO 1,
+so that release 1.4 comes from the same run. What has landed for it:
+
+- Placement makes the clock-gate copies right after global placement, and the
+  constraints before the tree give each gate's clock pin the 37 ps lead that
+  the tree gives it. On trial run T1 (F11's global placement, the flow to
+  the final layout) the most optimistic gate enable at placement read 32.4 ps
+  over F11's routed slack, where F11's own placement read 303.2 ps
+  (runs/t1_gate_copies.rst).
+- A new stage-margin table, derived from the fits of F10, F11 and T1 with the
+  spread between F10 and F11 as allowance (doc/technology.rst, Stage margins).
+  No whole run has checked it.
+- The layer RC table stays the kit's fit: on F11's global routes it reads the
+  200 worst endpoints at -1.0 ps mean optimism against +15.1 ps for a table
+  fitted to F11's extracted totals (doc/technology.rst, Wire RC before
+  extraction; `make layer-rc`).
+- ECO 1 adds `DETECTION_STALLS` at 0x018 (doc/interface.rst) as a patch in
+  eco/ (`make eco1-source`, `make eco1-synth`), with its own sign-off
+  configuration (signoff/foehn_roi_eco1.toml) and a script on release 1.3's
+  final database (`make eco1`). The patched testbench passes 17 of 17 items,
+  each of the five faults of the ECO's configuration fails it, and coverage
+  and mutants pass on the patched design (99.75% of lines, mutants 28 of 30
+  and 19 of 20). CI runs the patched testbench. The ECO's script has so far
+  been run only on F11's final database, as a trial, and `make signoff` does
+  not yet build the ECO or run its configuration.
 
 ## Layout of the repository
 
@@ -195,10 +226,22 @@ See signoff/pending for every open item with its figure.
   driver can stay over the limit at a far load. The drive swap stage mends
   such pins without routing where a faster flavour of the driver is enough,
   and leaves a slew that the wire sets, as on F7's write-data nets.
-- The stage margins were fitted to F10 and miss the target on F11 by up to
-  18.2 ps at placement, on the enables of clock-gate copies, whose fit rose
-  from 255 to 285 ps between the two runs. A table of the larger of both fits
-  plus 10 ps has not been run (doc/technology.rst, Stage margins).
+- The stage margins of release 1.2 were fitted to F10 and miss the target
+  on F11 by up to 18.2 ps at placement, on the enables of clock-gate copies,
+  whose fit rose from 255 to 285 ps between the two runs. Placement now makes
+  the copies, and a new table waits for the next whole run
+  (doc/technology.rst, Stage margins).
+- A second draw of mutants (`signoff run ... --only mutants --seed 2`), which
+  the sign-off does not judge, catches 24 of 30 against the bar of 26 (19 of
+  20 in control). Of its 13 first survivors, 6 are now caught by new checks,
+  4 are proved to leave the ports unchanged (formal/), and 4 cannot be caught
+  for the reasons in the plan (Mutants that no run can catch).
+- On trial run T1 the routed core clock reached 350.7 ps at SS, over the
+  350 ps limit, where F11 reached 321.1 ps: a bottom tree net that fed three
+  memory leaf buffers at the macros' pin edges took 71.9 ps against about
+  35 ps for the others. The tree builder now gives a group's memory leaf
+  buffers a buffer of their own; this has been judged at global route only
+  (runs/t1_gate_copies.rst).
 - The readings make each stage pessimistic on most endpoints: on F11 the
   mean endpoint of synthesis reads 239.5 ps below routed slack after its
   margin.
