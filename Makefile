@@ -46,7 +46,8 @@ define stage
 endef
 
 .PHONY: tech synth synth-timing floorplan pdn place ci-place ci ci-flow ci-signoff check-floorplan early signoff test clean formal \
-	four-state scan-shift scan-shift-placed correlate margins layer-rc ci-eco1-bench
+	four-state scan-shift scan-shift-placed correlate margins layer-rc ci-eco1-bench \
+	eco1-check-clock eco1-scan-shift eco1-four-state
 
 # TECHNOLOGY SETUP
 tech:
@@ -186,16 +187,47 @@ layer-rc:
 OWN_CHECKS := check-floorplan check-clock four-state formal scan-shift correlate margins
 SIGNOFF_ARGS ?=
 
+# ECO 1 is built from the final database while the block's sign-off runs, and
+# its own configuration and checks follow. Its checks are the clock check on
+# its layout, the scan shift through its netlist's chains and the four-state
+# check of the patched RTL.
+ECO_OWN_CHECKS := eco1-check-clock eco1-scan-shift eco1-four-state
+
 signoff: gds synth-timing
-	@mkdir -p $(LOGS); \
+	@mkdir -p $(LOGS) build/eco1/logs; \
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	eco_run=""; \
+	if $(MAKE) --no-print-directory eco1; then \
+	  signoff run signoff/foehn_roi_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/foehn_roi_eco1 \
+	    > build/eco1/logs/signoff.log 2>&1 & eco_run=$$!; \
+	  for check in $(ECO_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  done; \
+	else \
+	  failed="$$failed eco1"; \
+	fi; \
 	wait $$run || failed="$$failed signoff"; \
 	cat $(LOGS)/signoff.log; \
+	if [ -n "$$eco_run" ]; then \
+	  wait $$eco_run || failed="$$failed signoff-eco1"; \
+	  cat build/eco1/logs/signoff.log; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed" >&2; exit 1; fi
+
+# ECO 1 OWN CHECKS
+eco1-check-clock:
+	$(MAKE) --no-print-directory check-clock FLOW_BUILD=build/eco1/flow
+
+eco1-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/eco1/flow/final.v SCAN_CHAINS=build/eco1/flow/scan_chains.tsv
+
+eco1-four-state: eco1-source
+	DESIGN_JSON=build/eco1/design.json python3 scripts/four_state.py --out build/eco1/four_state
+	DESIGN_JSON=build/eco1/design.json python3 scripts/four_state.py --negative --out build/eco1/four_state
 
 clean:
 	rm -rf $(FLOW_BUILD) build/synth build/tech

@@ -250,7 +250,6 @@ proc build_clock_tree {root prefix leaf_size} {
   set middle [centroid $entries]
 
   set built {}
-  set memory_nets {}
   set parents [list [list $root 0 [expr {[llength $leaves] - 1}]]]
   foreach level $levels {
     set span [expr {1 << ($depth - $level)}]
@@ -271,30 +270,10 @@ proc build_clock_tree {root prefix leaf_size} {
       for {set start $first} {$start <= $last} {incr start $span} {
         set points [concat {*}[lrange $leaves $start [expr {$start + $span - 1}]]]
         if {![llength $points]} continue
-
-        # A memory's leaf buffer stands at the macro's pin edge, away from the
-        # logic of its group, so at the bottom level the memories of a group
-        # get a buffer of their own. On trial run T1 a bottom net that
-        # reached three memories and seven logic drivers took 70.6 ps on its
-        # global routes against about 35 ps for the others.
-        set memories {}
-        if {$level == $depth} {
-          set memories [lmap point $points {expr {[is_memory_driver [lindex $point 2]] ? $point : [continue]}}]
-          if {[llength $memories] == [llength $points]} {
-            set memories {}
-          } elseif {[llength $memories]} {
-            set points [lmap point $points {expr {[is_memory_driver [lindex $point 2]] ? [continue] : $point}}]
-          }
-        }
         set location [expr {$level == 0 ? $middle : [centroid $points]}]
         set net [add_clock_buffer $master ${prefix}_l${level}_$start $location $parent_net]
         lappend nodes [list $net $start [expr {$start + $span - 1}]]
         lappend nets $net
-        if {[llength $memories]} {
-          set memory_net [add_clock_buffer $master ${prefix}_l${level}_${start}_memory [centroid $memories] $parent_net]
-          lappend nets $memory_net
-          dict set memory_nets $start $memory_net
-        }
       }
     }
     lappend built $level $nets
@@ -304,19 +283,10 @@ proc build_clock_tree {root prefix leaf_size} {
   foreach node $parents {
     lassign $node net first
     foreach entry [lindex $leaves $first] {
-      if {[dict exists $memory_nets $first] && [is_memory_driver [lindex $entry 2]]} {
-        [lindex $entry 2] connect [dict get $memory_nets $first]
-      } else {
-        [lindex $entry 2] connect $net
-      }
+      [lindex $entry 2] connect $net
     }
   }
   return $built
-}
-
-# The leaf buffer of a memory's clock pin, which flow/cts.tcl names memory_*.
-proc is_memory_driver {iterm} {
-  return [string match "memory_*" [[$iterm getInst] getName]]
 }
 
 # GATE COPIES

@@ -108,10 +108,19 @@ behind it were slower too, from the worse slew. The placement estimate of
 the tree stage does not show it (latest group 314.5 ps on both runs), and the
 global routes do (70.6 ps on that net).
 
-The tree builder now gives the memory leaf buffers of a bottom group a bottom
-buffer of their own (``build_clock_tree`` in ``flow/clock_tree.tcl``). Trial
-T2 builds the tree with it on T1's placed database and is judged at global
-route, before repair.
+Trial T2 built the tree again on T1's placed database with the memory leaf
+buffers of each bottom group on a bottom buffer of their own, and was judged
+on its first global routes. The memories' own nets took 45.9 and 56.4 ps, but
+``tree_clk_core_l7_72`` without them still took 66.2 ps against 39.7 ps for
+the next net, and the tree reached 320.5 ps with 71.7 ps of skew on the
+global routes (T1 after its global-route repair: 321.0 and 69.1 ps). The
+memories are therefore not the cause, and the change was dropped. The cause
+of that net's delay is open. A whole run whose tree has such a net can miss
+the 350 ps limit.
+
+After the ECO, T1 had no setup or hold miss at SS and FF on its extracted
+layout (round 2: nothing to repair), and its core clock read 350.4 ps of
+insertion and 77.7 ps of skew.
 
 What was not run
 ----------------
@@ -119,3 +128,4 @@ What was not run
 - T1 shares F11's global placement, so it shows the effect of the copies and
   not the spread of a new global placement.
 - T2 was not routed.
+- Neither trial was given to the sign-off command.

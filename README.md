@@ -113,8 +113,11 @@ so that release 1.4 comes from the same run. What has landed for it:
   each of the five faults of the ECO's configuration fails it, and coverage
   and mutants pass on the patched design (99.75% of lines, mutants 28 of 30
   and 19 of 20). CI runs the patched testbench. The ECO's script has so far
-  been run only on F11's final database, as a trial, and `make signoff` does
-  not yet build the ECO or run its configuration.
+  been run only on F11's final database, as a trial. `make signoff` now also
+  builds the ECO from the final database and runs its configuration and its
+  own checks (clock, scan shift through its chains, four-state on the patched
+  RTL); no run has done that yet, and the wire-delay correlation on the nets
+  that the ECO routes globally is not written.
 
 ## Layout of the repository
 
@@ -148,12 +151,13 @@ repository; `make tech` writes run-time copies into build/.
 
 CI runs the flow through global placement, legalized without repair and
 placed without timing weights (`make ci-place`), and the floorplan check,
-`signoff run --early` and the scan shift on that database. A dry run of
-.ci/run at commit 0df3f72, on a fresh clone with an empty HOME, took 969 s
-(f5903dd: 1,840 s), beside a flow run at 12 threads: synthesis 259 s and
-global placement 254 s of a 718 s flow to placement, with the function checks
-(819 s) beside it, and the floorplan check, the early sign-off run and the
-scan shift 251 s after it.
+`signoff run --early` and the scan shift on that database, with the ECO's
+patched testbench beside the function checks. A dry run of .ci/run at commit
+fbf2cb8, on a fresh clone with an empty HOME, passed in 1,572 s (0df3f72:
+969 s) on a machine that also ran a trial flow, a global-route probe and the
+ECO's script: the flow to placement 1,018 s, the floorplan check, early
+sign-off run and scan shift 554 s after it, and the function checks 1,288 s
+beside them. It has not been measured on a quiet machine.
 
 Stages key on the content of their inputs, save a database in build/flow, and
 restart from the stage that changed. THREADS pins the thread count (default 8).
@@ -239,9 +243,10 @@ See signoff/pending for every open item with its figure.
 - On trial run T1 the routed core clock reached 350.7 ps at SS, over the
   350 ps limit, where F11 reached 321.1 ps: a bottom tree net that fed three
   memory leaf buffers at the macros' pin edges took 71.9 ps against about
-  35 ps for the others. The tree builder now gives a group's memory leaf
-  buffers a buffer of their own; this has been judged at global route only
-  (runs/t1_gate_copies.rst).
+  35 ps for the others. Trial T2 gave those memory buffers a bottom buffer of
+  their own, and the net still took 66.2 ps on its global routes, so that
+  change was dropped and the cause is open (runs/t1_gate_copies.rst). A whole
+  run whose tree has such a net can miss the insertion limit.
 - The readings make each stage pessimistic on most endpoints: on F11 the
   mean endpoint of synthesis reads 239.5 ps below routed slack after its
   margin.
