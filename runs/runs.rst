@@ -261,6 +261,24 @@ Synthesis rows use ideal clocks and no wires.
      - 0
      - none (sign-off routing, 6 of 6)
      - the ECO had nothing to repair; insertion 321.1 ps, skew 47.5 ps at SS; SIGNOFF PASS with 28 checks passed, and the release run SIGNOFF PASS with 29 (record 18 of 18); stage margins missed (19.5, 38.2, 21.2, 21.2 ps) and wire-delay correlation missed (24.3%)
+   * - T1
+     - 81549ae (flow 177d14e from F11's global placement)
+     - final layout, ECO
+     - +55.0 at global route; ECO: no miss
+     - 0
+     - +10.1 at global route; ECO: no miss
+     - none
+     - not judged
+     - 57.22% after placement; insertion 350.4 ps, skew 77.7 ps at SS after the ECO
+   * - T2
+     - 81549ae (T1's placement, memory leaf buffers apart)
+     - tree stage, first global route
+     - -175.1 before repair
+     - not repaired
+     - +14.4 before repair
+     - none
+     - 
+     - insertion 320.5 ps, skew 71.7 ps on the global routes
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -361,3 +379,9 @@ folder, with that ECO, slew passes to 35% below the limit at global route,
 the trunk rule on the core clock alone and the stage reports that the stage
 margins are read from (runs/f11_release.rst). Its sign-off passes, and the
 two own targets that it misses stay in signoff/pending.
+
+T1 resumes F11 from its global placement with the clock-gate copies made at
+placement, and runs to the final layout; T2 builds T1's tree again with each
+bottom group's memory leaf buffers on a buffer of their own and stops at the
+first global route (runs/t1_gate_copies.rst). T1's routed core clock read
+350.4 ps of insertion after the ECO, over the limit.
