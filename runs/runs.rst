@@ -276,7 +276,7 @@ Synthesis rows use ideal clocks and no wires.
      - -175.1 before repair
      - not repaired
      - +14.4 before repair
-     - none
+     - not read
      - 
      - insertion 320.5 ps, skew 71.7 ps on the global routes
 
