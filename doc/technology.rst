@@ -498,6 +498,17 @@ where one enable net drives one gate that the tree stage replaces with about
 ten copies. F11's fit is in ``runs/tables/margins_f11.tcl``. The table above
 has not yet been checked on a whole run.
 
+Trial T1 (runs/t1_gate_copies.rst), read with the table above, keeps every
+gate enable within the target (at most -39.2, -57.5, -10.0 and 11.9 ps at
+synthesis, placement, the tree stage and global route), and misses it on
+registers and memory inputs: 100.7 and 198.4 ps at synthesis and placement
+on ``u_classifier.lanes[19].u_lane.sum[6]_reg/D``, whose path from
+``u_classifier.carry_last_reg`` crosses the classifier through a chain of
+repair buffers (``place*`` from placement, ``wire*`` from later repair), and 182.6 and 146.3 ps at the tree stage and global route
+on ``u_row_buffer.bank[1].u_sram.u_macro/wd_in[120]``. T1 also has the clock
+tree of 350.4 ps and 77.7 ps of skew described there, and its own fit is in
+``runs/tables/margins_t1.tcl``.
+
 .. list-table:: Most optimistic endpoint, ps, on F11 (limit 20)
    :header-rows: 1
 

@@ -122,6 +122,45 @@ After the ECO, T1 had no setup or hold miss at SS and FF on its extracted
 layout (round 2: nothing to repair), and its core clock read 350.4 ps of
 insertion and 77.7 ps of skew.
 
+Stage margins on T1
+-------------------
+
+``scripts/stage_margins.tcl`` on T1's final layout, with the margins of the
+next whole run and T1's placement read again with the gates' lead:
+
+.. list-table:: Most optimistic endpoint, ps (limit 20)
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - gate enables
+     - memory inputs
+   * - synthesis
+     - 100.7
+     - -39.2
+     - -25.0
+   * - placement
+     - 198.4
+     - -57.5
+     - 116.3
+   * - clock tree
+     - 48.7
+     - -10.0
+     - 182.6
+   * - global route
+     - 7.2
+     - 11.9
+     - 146.3
+
+The gate enables are within the target at every stage. The registers miss at
+synthesis and placement on ``u_classifier.lanes[19].u_lane.sum[6]_reg/D``
+(routed slack 76.1 ps), whose path from ``u_classifier.carry_last_reg``
+crosses the classifier through a chain of
+repair buffers (``place*`` from placement, ``wire*`` from later repair), and the
+memory inputs at the tree stage and global route on
+``u_row_buffer.bank[1].u_sram.u_macro/wd_in[120]``. T1's fit is in
+``runs/tables/margins_t1.tcl``.
+
 What was not run
 ----------------
 

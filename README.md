@@ -234,7 +234,10 @@ See signoff/pending for every open item with its figure.
   on F11 by up to 18.2 ps at placement, on the enables of clock-gate copies,
   whose fit rose from 255 to 285 ps between the two runs. Placement now makes
   the copies, and a new table waits for the next whole run
-  (doc/technology.rst, Stage margins).
+  (doc/technology.rst, Stage margins). On trial T1 that table keeps every
+  gate enable within 20 ps but misses on registers and memory inputs by up to
+  198.4 ps at placement, on a classifier broadcast net that placement
+  and later repair buffered in a long chain.
 - A second draw of mutants (`signoff run ... --only mutants --seed 2`), which
   the sign-off does not judge, catches 24 of 30 against the bar of 26 (19 of
   20 in control). Of its 13 first survivors, 6 are now caught by new checks,
