@@ -170,16 +170,7 @@ if {$step eq "patch"} {
   close $channel
   puts "patch: [llength $patch_rewired] registers leave their old cones, [llength $removed] cells removed"
 
-  # HELD CELLS
-  # Every cell that the patch starts from, for the repair rounds.
   set kept [snapshot]
-  set channel [open [file join $flow_dir held_cells.txt] w]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_cell} {
-      puts $channel [plain_name $inst]
-    }
-  }
-  close $channel
 
   # NEW CELLS
   foreach name $patch_new_nets {
@@ -223,15 +214,30 @@ if {$step eq "patch"} {
 
   # FIRST PLACES
   # Each new cell goes to the mean of the pins that it shares nets with,
-  # repeated so that cells among new cells settle too. Legalization follows.
+  # repeated so that cells among new cells settle too. A start net counts by
+  # its driver alone. The registers of one new gate then gather at their
+  # centroid, so that the gate's copies take compact groups as the tree
+  # stage's do. Legalization follows.
+  set groups {}
+  foreach entry $patch_gates {
+    dict set groups [lindex $entry 0] [lmap member [lindex $entry 2] {$block findInst [db_name $member]}]
+  }
   for {set pass 0} {$pass < 20} {incr pass} {
     foreach inst $created {
       set xs {}
       set ys {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 40} continue
-        foreach other [$net getITerms] {
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set driver [net_driver $net]
+        if {$driver ne "" && [dict exists $kept [$driver getInst]]} {
+          set others [list $driver]
+        } elseif {[$net getITermCount] <= 40} {
+          set others [$net getITerms]
+        } else {
+          continue
+        }
+        foreach other $others {
           if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} continue
           lassign [iterm_location $other] x y
           lappend xs $x
@@ -243,12 +249,59 @@ if {$step eq "patch"} {
         $inst setPlacementStatus PLACED
       }
     }
+    dict for {gate members} $groups {
+      set placed [lmap member $members {expr {[$member isPlaced] ? [$member getLocation] : [continue]}}]
+      if {![llength $placed]} continue
+      foreach member $members {
+        $member setLocation {*}[centroid $placed]
+        $member setPlacementStatus PLACED
+      }
+    }
   }
   foreach inst $created {
     if {![$inst isPlaced]} {
       fail "patch: [$inst getName] shares no net with a placed cell"
     }
   }
+
+  # BRANCH BUFFERS
+  # A start net whose new loads lie far from its driver reaches them through
+  # a buffer at the driver, so that the start net gains a short stub only and
+  # repair has a new net to mend.
+  set branch_buffer BUFx4_ASAP7_75t_L
+  set branch_distance [um 20]
+  set branches 0
+  foreach name [dict keys $read] {
+    set net [patch_net start $name]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      fail "patch: start net $name has no driver"
+    }
+    set source [iterm_location $driver]
+    set loads {}
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [dict exists $kept [$iterm getInst]]} continue
+      lappend loads $iterm
+      if {[distance $source [iterm_location $iterm]] > $branch_distance} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] ${prefix}branch_$branches]
+    $buffer setLocation {*}$source
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${prefix}branch_${branches}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend created $buffer
+    incr branches
+  }
+  puts "patch: [dict size $read] start nets read, $branches through branch buffers"
 
   # Scan enable and test enable nets are taken from the nearest start cell of
   # the same kind, so that each stays on its own branch of the scan_en tree.
@@ -512,6 +565,46 @@ if {$step eq "patch"} {
   set channel [open $routed_list w]
   puts $channel [join [unrouted_nets] \n]
   close $channel
+
+  # HELD CELLS AND NETS
+  # What the repair rounds hold: every start net that no new cell is on, and
+  # every start cell but the loads of the nets that one is on (the changed
+  # registers, the next flop of the chain, the other loads of start nets
+  # that new cells read), since repair stops on a held load of a net that it
+  # buffers. What is held already stays so.
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set touched [$iterm getNet] 1
+      }
+    }
+  }
+  set free {}
+  foreach net [dict keys $touched] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set free [$iterm getInst] 1
+      }
+    }
+  }
+  set held {}
+  set channel [open [file join $flow_dir held.txt] w]
+  foreach inst [$block getInsts] {
+    if {![dict exists $kept $inst] || [dict exists $free $inst] || [[$inst getMaster] getName] eq $tap_cell
+        || [$inst isDoNotTouch]} continue
+    puts $channel [list cell [$inst getName]]
+    dict incr held cell
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched $net] || [$net isDoNotTouch]} continue
+    puts $channel [list net [$net getName]]
+    dict incr held net
+  }
+  close $channel
+  puts "patch: [dict get $held cell] start cells and [dict get $held net] start nets held in repair,\
+    [dict size $free] loads of [dict size $touched] touched nets free"
   route_changes eco1_patch
   exit 0
 }
@@ -525,7 +618,7 @@ proc read_lines {path} {
 
 if {$step eq "repair"} {
   file delete {*}[glob -nocomplain [file join $flow_dir eco_*.odb] [file join $flow_dir eco_*.spef]]
-  set from [repair_rounds [file join $flow_dir eco1_patch.odb] [file join $flow_dir held_cells.txt]]
+  set from [repair_rounds [file join $flow_dir eco1_patch.odb] [file join $flow_dir held.txt]]
   file copy -force $from [file join $flow_dir eco1_repair.odb]
 
   # Nets that the rounds routed globally join the list.
@@ -539,7 +632,14 @@ if {$step eq "repair"} {
   puts $channel [join [lsort -unique $names] \n]
   close $channel
 
+  # The start cells and nets leave the rounds as they came.
   read_design [file join $flow_dir eco1_repair.odb]
+  set block [ord::get_db_block]
+  foreach line [read_lines [file join $flow_dir held.txt]] {
+    lassign $line kind name
+    [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}] setDoNotTouch 0
+  }
+  write_db [file join $flow_dir eco1_repair.odb]
   time_extracted [file join $flow_dir eco1_repair.odb] [file join $flow_dir eco1_repair.spef] "after the repair"
   exit 0
 }

@@ -366,15 +366,25 @@ proc repair_round {} {
   }
   puts "clock nets held: $held"
 
-  # An ECO on a released layout holds every cell that it started from, named
-  # in the file ECO_HELD, so that repair adds cells and never resizes or moves
-  # a released one.
+  # An ECO on a released layout holds the cells and nets that it started
+  # from, each line of the file ECO_HELD a kind (cell or net) and a name, so
+  # that repair adds cells and never resizes, moves or buffers a released
+  # one. The flag is the database's own, which repair reads.
   if {$::env(ECO_HELD) ne ""} {
     set channel [open $::env(ECO_HELD)]
-    set names [split [string trim [read $channel]] \n]
+    set lines [split [string trim [read $channel]] \n]
     close $channel
-    set_dont_touch [get_cells [lmap name $names {string map {[ \\[ ] \\]} $name}]]
-    puts "start cells held: [llength $names]"
+    set counts {}
+    foreach line $lines {
+      lassign $line kind name
+      set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+      if {$object eq "NULL"} {
+        fail "held $kind $name is not in the database"
+      }
+      $object setDoNotTouch 1
+      dict incr counts $kind
+    }
+    puts "start cells and nets held: $counts"
   }
 
   set kept [snapshot]
@@ -407,8 +417,8 @@ proc repair_round {} {
 }
 
 # DRIVER
-# Rounds from a routed database, with the cells named in the file held, if
-# one is given. Returns the last database that they wrote.
+# Rounds from a routed database, with the cells and nets named in the file
+# held, if one is given. Returns the last database that they wrote.
 proc repair_rounds {from {held ""}} {
   set status [file join $::flow_dir eco_status.txt]
   for {set round 1} {$round <= $::eco_rounds} {incr round} {
