@@ -117,7 +117,10 @@ so that release 1.4 comes from the same run. What has landed for it:
   builds the ECO from the final database and runs its configuration and its
   own checks (clock, scan shift through its chains, four-state on the patched
   RTL); no run has done that yet, and the wire-delay correlation on the nets
-  that the ECO routes globally is not written.
+  that the ECO routes globally is not written. The `except` list of the ECO's
+  frozen table names the old read-data gates of F11's database, which the ECO
+  removes; on release 1.3's database those cells have other names, so the
+  list must be renewed from that run's `build/eco1/flow/removed_cells.txt`.
 
 ## Layout of the repository
 
