@@ -4,15 +4,8 @@ source flow/tech/clock_cells.tcl
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
-# ECO 1 adds the DETECTION_STALLS counter to release 1.3's final database.
-# FLOW_BUILD is the ECO's folder, ECO1_START the release's. Each step reads
-# the database of the step before it and writes its own (ECO1_STEP):
-#
-#   patch    the new cones, gates, scan and placement, routed: eco1_patch.odb
-#   repair   the rounds of eco_procs.tcl on it: eco1_repair.odb
-#   report   figures of the final database against the start's
-#
-# Fill and the final files come from finish.tcl between repair and report.
+# FLOW_BUILD is the ECO's own folder, and ECO1_START the release's, whose
+# final database the patch step starts from.
 
 set ::clock_tree_built 1
 eco_session
@@ -110,11 +103,22 @@ if {$step eq "patch"} {
       }
     }
   }
-  foreach entry [concat $patch_registers $patch_rewired $patch_gates] {
-    foreach item $entry {
-      if {[llength $item] == 2 && [lindex $item 0] eq "start"} {
+  foreach entry $patch_registers {
+    foreach item [lrange $entry 2 3] {
+      if {[lindex $item 0] eq "start"} {
         dict set read [lindex $item 1] 1
       }
+    }
+  }
+  foreach entry $patch_rewired {
+    lassign $entry name pin kind net
+    if {$kind eq "start"} {
+      dict set read $net 1
+    }
+  }
+  foreach entry $patch_gates {
+    if {[lindex $entry 1 0] eq "start"} {
+      dict set read [lindex $entry 1 1] 1
     }
   }
   set pending {}
@@ -707,8 +711,7 @@ if {$step eq "report"} {
     foreach net [$block getNets] {
       set wire [$net getWire]
       if {$wire eq "NULL"} continue
-      set box [$wire getBBox]
-      dict set wires [$net getName] [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      dict set wires [$net getName] [list [$wire length] [$wire count]]
     }
     return $wires
   }
@@ -744,7 +747,7 @@ if {$step eq "report"} {
   }
   lappend lines "" "cells added: [tcl::mathop::+ {*}[dict values $added]] ([join [lmap {kind count} $added {list $kind $count}] {, }])"
   lappend lines "cells removed: [llength $removed], resized: [llength $resized], moved: [llength $moved]"
-  lappend lines "nets routed: $new_nets new, $rerouted start nets routed again;\
+  lappend lines "nets routed: $new_nets new, $rerouted start nets whose wires changed;\
     [llength [read_lines $routed_list]] routed globally by the ECO (eco1_routed_nets.txt)"
   foreach name [concat $resized $moved] {
     lappend lines "  changed in place: $name"

@@ -758,7 +758,7 @@ def compare_registers(synth, final, names, work):
         labels.append(name + "/D")
         gate = synth.driver[synth.cells[name][1]["CLK"][0]][0]
         layout_gate = final.driver.get(final.cells[name][1]["CLK"][0], ("",))[0]
-        if synth.is_gate(gate):
+        if gate and synth.is_gate(gate):
             if not layout_gate or not final.is_gate(layout_gate):
                 raise PatchError("register %s lost its clock gate" % name)
             pairs.append((synth.cells[gate][1]["ENA"][0], final.cells[layout_gate][1]["ENA"][0]))
@@ -807,6 +807,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except PatchError as error:
+    except (PatchError, OSError) as error:
         print("eco_patch: " + str(error), file=sys.stderr)
         sys.exit(1)
