@@ -7,6 +7,15 @@ source [file join [file dirname [info script]] scan.tcl]
 # FLOW_BUILD is the ECO's own folder, and ECO1_START the release's, whose
 # final database the patch step starts from.
 
+# SETUP MARGIN
+# The rounds repair setup to 15 ps here, not 2: sign-off reads a port path
+# up to 10 ps later than this flow, because it picks the port budgets'
+# mean-arrival reference pin with the extracted parasitics read, and this
+# flow before them. On F11's database det_ready to detection_stalled_reg
+# read +8.7 ps here and -1.2 ps at sign-off, whose reference pin was 9.8 ps
+# later.
+set eco_setup_margin 15
+
 set ::clock_tree_built 1
 eco_session
 
