@@ -101,8 +101,12 @@ if {$step eq "patch"} {
   }
 
   # OLD CONES
-  # The changed registers leave their old next-state nets, and the gates that
-  # then drive nothing go, up to the start nets that the patch reads.
+  # The changed registers leave their old next-state nets. The gates that
+  # then drive nothing stay where they are, unloaded: the ECO keeps the start's
+  # placement, in which no start cell is moved or removed, so the frozen
+  # table needs no exception that names one run's cells. dead_cells.txt
+  # lists them, found up to the start nets that the patch reads, as a sweep
+  # would remove them.
   set read {}
   foreach entry $patch_cells {
     foreach connection [lindex $entry 2] {
@@ -141,47 +145,49 @@ if {$step eq "patch"} {
     lappend pending [[$iterm getNet] getName]
     $iterm disconnect
   }
-  set removed {}
+  set dead {}
   set released {}
+  foreach name $pending {
+    dict set released $name 1
+  }
   while {[llength $pending]} {
     set name [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
-    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $dead [[$iterm getInst] getName]]} {
+        incr loads
+      }
+    }
     set driver [net_driver $net]
     if {$loads || [$net getBTermCount] || [dict exists $read [string map {\\ {}} $name]] || $driver eq ""
         || [regexp {^(SDFH|DFF|ICG|fakeram)} [[[$driver getInst] getMaster] getName]]} {
-      dict set released $name 1
       continue
     }
     set inst [$driver getInst]
+    if {[dict exists $dead [$inst getName]]} continue
     set busy 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
         set busy 1
       }
     }
-    if {$busy} {
-      dict set released $name 1
-      continue
-    }
+    if {$busy} continue
+    dict set dead [$inst getName] [[$inst getMaster] getName]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
         lappend pending [[$iterm getNet] getName]
       }
     }
-    lappend removed [list [$inst getName] [[$inst getMaster] getName]]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    dict unset released $name
   }
-  set channel [open [file join $flow_dir removed_cells.txt] w]
-  foreach entry $removed {
-    puts $channel [join $entry \t]
+  set channel [open [file join $flow_dir dead_cells.txt] w]
+  dict for {name master} $dead {
+    puts $channel "$name\t$master"
   }
   close $channel
-  puts "patch: [llength $patch_rewired] registers leave their old cones, [llength $removed] cells removed"
+  puts "patch: [llength $patch_rewired] registers leave their old cones, [dict size $dead] cells left unloaded in place (dead_cells.txt)"
 
   set kept [snapshot]
 

@@ -15,48 +15,44 @@ odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
 # FROZEN LAYOUT
-# The cells under except are the old next-state logic of the 32 access_rdata
-# registers, which the ECO sweeps once they drive nothing: 246 gates of the
-# read multiplexer and 5 buffers of placement's repair on its nets
-# (build/eco1/flow/removed_cells.txt lists them with their cells).
+# No start cell is moved or removed: the ECO leaves the old next-state logic
+# of the 32 access_rdata registers in place, unloaded, and lists it in
+# build/eco1/flow/dead_cells.txt.
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-          "_117851_", "_117857_", "_117860_", "_117866_", "_117869_", "_117870_", "_117871_", "_117875_",
-          "_117877_", "_117878_", "_117879_", "_117880_", "_117883_", "_117886_", "_117890_", "_117891_",
-          "_117896_", "_117900_", "_117901_", "_117902_", "_117903_", "_117904_", "_117905_", "_117907_",
-          "_117908_", "_117909_", "_117910_", "_117911_", "_117912_", "_117913_", "_117914_", "_117915_",
-          "_117917_", "_117918_", "_117919_", "_117920_", "_117921_", "_117922_", "_117923_", "_117924_",
-          "_117925_", "_117926_", "_117928_", "_117929_", "_117931_", "_117932_", "_117933_", "_117934_",
-          "_117935_", "_117936_", "_117937_", "_117938_", "_117939_", "_117940_", "_117941_", "_117942_",
-          "_117943_", "_117945_", "_117946_", "_117948_", "_117949_", "_117951_", "_117952_", "_117953_",
-          "_117954_", "_117955_", "_117956_", "_117957_", "_117958_", "_117959_", "_117961_", "_117962_",
-          "_117963_", "_117964_", "_117965_", "_117967_", "_117969_", "_117970_", "_117971_", "_117972_",
-          "_117973_", "_117974_", "_117975_", "_117977_", "_117978_", "_117979_", "_117980_", "_117981_",
-          "_117982_", "_117983_", "_117984_", "_117985_", "_117986_", "_117987_", "_117988_", "_117989_",
-          "_117990_", "_117992_", "_117993_", "_117994_", "_117995_", "_117996_", "_117997_", "_117998_",
-          "_117999_", "_118000_", "_118001_", "_118002_", "_118003_", "_118004_", "_118005_", "_118006_",
-          "_118007_", "_118008_", "_118009_", "_118010_", "_118012_", "_118013_", "_118014_", "_118015_",
-          "_118016_", "_118017_", "_118018_", "_118019_", "_118020_", "_118021_", "_118022_", "_118023_",
-          "_118024_", "_118025_", "_118026_", "_118027_", "_118028_", "_118029_", "_118030_", "_118031_",
-          "_118032_", "_118034_", "_118035_", "_118036_", "_118037_", "_118038_", "_118039_", "_118040_",
-          "_118041_", "_118042_", "_118043_", "_118044_", "_118045_", "_118047_", "_118048_", "_118049_",
-          "_118050_", "_118051_", "_118052_", "_118053_", "_118054_", "_118055_", "_118056_", "_118058_",
-          "_118059_", "_118060_", "_118061_", "_118062_", "_118063_", "_118064_", "_118065_", "_118066_",
-          "_118067_", "_118068_", "_118069_", "_118070_", "_118071_", "_118072_", "_118073_", "_118074_",
-          "_118079_", "_118080_", "_118081_", "_118082_", "_118083_", "_118084_", "_118085_", "_118086_",
-          "_118087_", "_118088_", "_118089_", "_118090_", "_118091_", "_118092_", "_118093_", "_118094_",
-          "_118095_", "_118097_", "_118098_", "_118099_", "_118100_", "_118101_", "_118102_", "_118103_",
-          "_118104_", "_118105_", "_118106_", "_118107_", "_118108_", "_118109_", "_118110_", "_118111_",
-          "_118112_", "_118113_", "_118114_", "_118115_", "_118116_", "_118117_", "_118118_", "_118119_",
-          "_118120_", "_118121_", "_118122_", "_118123_", "_118124_", "_118126_", "_118127_", "_118128_",
-          "_118129_", "_118130_", "_118131_", "_118132_", "_118133_", "_118134_", "_118135_", "_118136_",
-          "_118137_", "_118138_", "_118139_", "_118140_", "_118141_", "_118142_", "_122616_", "_122617_",
-          "_122618_", "_122619_", "_122620_", "_122621_", "_122622_", "_122623_", "place7265", "place8341",
-          "place8548", "place8550", "place8659"
-]
-reason = "a functional ECO on release 1.3 moves no cell of it, and removes only the old read-data logic listed under except"
+
+# ECO GOALS
+# Set from the patch's synthesized size before the ECO on release 1.3 runs.
+# The patch copies the fan-in cones of the new and changed registers from the
+# resynthesized netlist: 381 cells (make eco1 on F11's final database, the
+# same RTL change). The block itself grew from 72,476 synthesized cells to
+# 90,252 in its final layout (run F11, fill, taps and decap left out), a
+# factor of 1.245; the ECO adds gate copies, leaf buffers and delay padding
+# by the tree builder's rules on top of that, so the goal allows 1.5 times
+# the cone. The detailed router reroutes start nets beside each new wire:
+# 2.8 for each added cell on the F11 trial (1,319 for 471), so the goal
+# allows 4 for each cell of the cells_added goal. Nothing of the start is
+# moved, removed or resized.
+[[goal]]
+figure = "cells_added"
+max = 572                       # 1.5 x 381 cone cells
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2288                      # 4 x 572
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # MODES
 [[mode]]
