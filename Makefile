@@ -47,7 +47,7 @@ endef
 
 .PHONY: tech synth synth-timing floorplan pdn place ci-place ci ci-flow ci-signoff check-floorplan early signoff test clean formal \
 	four-state scan-shift scan-shift-placed correlate margins layer-rc ci-eco1-bench \
-	eco1-check-clock eco1-scan-shift eco1-four-state
+	eco1-check-clock eco1-scan-shift eco1-four-state eco1-correlate
 
 # TECHNOLOGY SETUP
 tech:
@@ -189,9 +189,12 @@ SIGNOFF_ARGS ?=
 
 # ECO 1 is built from the final database while the block's sign-off runs, and
 # its own configuration and checks follow. Its checks are the clock check on
-# its layout, the scan shift through its netlist's chains and the four-state
-# check of the patched RTL.
-ECO_OWN_CHECKS := eco1-check-clock eco1-scan-shift eco1-four-state
+# its layout, the scan shift through its netlist's chains, the four-state
+# check of the patched RTL, and the wire-delay correlation on the nets that
+# the ECO routed globally (its patch step's global routes against its own
+# extraction). The stage margins do not apply: no stage before routing runs
+# again.
+ECO_OWN_CHECKS := eco1-check-clock eco1-scan-shift eco1-four-state eco1-correlate
 
 signoff: gds synth-timing
 	@mkdir -p $(LOGS) build/eco1/logs; \
@@ -224,6 +227,10 @@ eco1-check-clock:
 
 eco1-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/eco1/flow/final.v SCAN_CHAINS=build/eco1/flow/scan_chains.tsv
+
+eco1-correlate:
+	$(MAKE) --no-print-directory correlate FLOW_BUILD=build/eco1/flow \
+	  GROUTE_DB=build/eco1/flow/eco1_patch_unrouted.odb CORRELATION_NETS=build/eco1/flow/eco1_routed_nets.txt
 
 eco1-four-state: eco1-source
 	DESIGN_JSON=build/eco1/design.json python3 scripts/four_state.py --out build/eco1/four_state

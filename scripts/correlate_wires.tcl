@@ -18,6 +18,9 @@ set final_spef [setting FINAL_SPEF [file join $flow_dir final.spef]]
 set layer_table flow/tech/layer_rc.tcl
 set proposal [file join $output_dir layer_rc.tcl]
 set minimum_length 50.0
+# CORRELATION_NETS names a file of nets, one a line (an ECO's globally routed
+# nets): only those are compared, and still only where over the length.
+set net_list [setting CORRELATION_NETS ""]
 
 # SESSIONS
 # Each database is read in a session of its own, which this script starts.
@@ -43,7 +46,7 @@ proc fit_tables {args} {
 }
 
 if {![info exists ::env(CORRELATION_SESSION)]} {
-  foreach file [list $groute_db $final_db $final_spef $layer_table] {
+  foreach file [concat [list $groute_db $final_db $final_spef $layer_table] $net_list] {
     if {![file exists $file]} {
       fail "$file does not exist"
     }
@@ -58,6 +61,9 @@ if {![info exists ::env(CORRELATION_SESSION)]} {
   }
   set start [clock seconds]
   puts "global route $groute_db against $final_db with $final_spef"
+  if {$net_list ne ""} {
+    puts "nets: those of $net_list"
+  }
 
   run_session extracted
   run_session estimate
@@ -84,8 +90,9 @@ proc load_database {database} {
 
 # Nets with one driver and no port, their length on each routing layer, and
 # the SS capacitance and STA wire delay of each load. Lengths come from the
-# command given, and a net list, when given, replaces the length threshold.
-proc write_nets {side lengths_of wanted} {
+# command given. A net list, when given, limits the nets, and the length
+# threshold applies where threshold is 1.
+proc write_nets {side lengths_of wanted threshold} {
   set layers {}
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
@@ -113,7 +120,7 @@ proc write_nets {side lengths_of wanted} {
       lappend by_layer [format %.3f $length]
       set total [expr {$total + $length}]
     }
-    if {$wanted eq "" && $total <= $::minimum_length} continue
+    if {$threshold && $total <= $::minimum_length} continue
     if {[$db_net getBTermCount]} {
       dict incr counts ports
       continue
@@ -193,7 +200,20 @@ if {$session eq "extracted"} {
   load_database $final_db
   read_spef_strict ss $final_spef
   report_worst_slack -max -digits 1
-  write_nets extracted routed_lengths ""
+  set wanted {}
+  if {$net_list ne ""} {
+    set channel [open $net_list]
+    foreach line [split [read $channel] \n] {
+      if {[string trim $line] ne ""} {
+        dict set wanted [string map {\\ {}} [string trim $line]] 1
+      }
+    }
+    close $channel
+    if {![dict size $wanted]} {
+      fail "$net_list names no net"
+    }
+  }
+  write_nets extracted routed_lengths $wanted 1
   exit 0
 }
 
@@ -218,7 +238,7 @@ if {$session in {estimate fitted}} {
     dict set wanted [string map {\\ {}} [lindex [split $line \t] 0]] 1
   }
   close $channel
-  write_nets estimate global_route_lengths $wanted
+  write_nets estimate global_route_lengths $wanted 0
   exit 0
 }
 
