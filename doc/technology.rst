@@ -440,7 +440,7 @@ and the memory write-data inputs take the tree stage's hold buffers and
 detoured routes into the macros' pin edges (runs/f1_margin_causes.rst).
 
 The predicting margins for the next whole run are the largest fit of the runs
-that read a class as the flow now does, plus the largest change of a fit
+that read a class as the flow now does (F10, F11 and trial T1), plus the largest change of a fit
 between runs F10 and F11 at that stage, which is the spread between two whole
 runs, rounded up to 5 ps: 60 ps at synthesis (registers), 0 at placement (registers), 15 ps at
 the tree stage (gate enables) and 15 ps at global route (registers). The
@@ -468,24 +468,24 @@ gate-enable repair margin exceeds the register margin.
      - memory inputs
      - repair (registers, gates, memories)
    * - synthesis
-     - 320 (F10 260, F11 200, +60)
-     - 375 (F11 313 with the lead, +60)
-     - 460 (F10 400, +60)
+     - 465 (T1 405, +60)
+     - 380 (T1 320 with the lead, +60)
+     - 480 (T1 420, +60)
      - no repair
    * - placement
-     - 0 (F10, F11 and T1 0, +0)
+     - 180 (T1 180, +0)
      - 30 (T1 15, +15)
-     - 250 (F10 250, +0)
+     - 350 (T1 350, +0)
      - no repair
    * - clock tree
+     - 75 (T1 60, +15)
      - 30 (F11 15, +15)
-     - 30 (F11 15, +15)
-     - 30 (F10 15, +15)
+     - 210 (T1 195, +15)
      - 70, 30, 115
    * - global route
-     - 35 (F11 20, +15)
-     - 15 (F10 and F11 0, +15)
-     - 45 (F10 30, +15)
+     - 40 (T1 25, +15)
+     - 25 (T1 10, +15)
+     - 190 (T1 175, +15)
      - 55, 10, 40
 
 The margins of release 1.2 were F10's fit plus 10 ps, and run F11, the first
@@ -495,8 +495,7 @@ on the enables of clock-gate copies, whose fit rose from 255 ps on F10 to
 285 ps, and the tree stage and global route by 1.2 ps. The 10 ps allowed for
 the spread between runs was too little for the gate enables before the tree,
 where one enable net drives one gate that the tree stage replaces with about
-ten copies. F11's fit is in ``runs/tables/margins_f11.tcl``. The table above
-has not yet been checked on a whole run.
+ten copies. F11's fit is in ``runs/tables/margins_f11.tcl``.
 
 Trial T1 (runs/t1_gate_copies.rst), read with the table above, keeps every
 gate enable within the target (at most -39.2, -57.5, -10.0 and 11.9 ps at
@@ -507,7 +506,10 @@ on ``u_classifier.lanes[19].u_lane.sum[6]_reg/D``, whose path from
 repair buffers (``place*`` from placement, ``wire*`` from later repair), and 182.6 and 146.3 ps at the tree stage and global route
 on ``u_row_buffer.bank[1].u_sram.u_macro/wd_in[120]``. T1 also has the clock
 tree of 350.4 ps and 77.7 ps of skew described there, and its own fit is in
-``runs/tables/margins_t1.tcl``.
+``runs/tables/margins_t1.tcl``. That fit is the largest of the three runs for
+registers at every stage after synthesis's and for memory inputs at every
+stage, so the table above takes it, with the same allowances; the table has
+not yet been checked on a whole run.
 
 .. list-table:: Most optimistic endpoint, ps, on F11 (limit 20)
    :header-rows: 1

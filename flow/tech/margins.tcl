@@ -16,38 +16,44 @@
 #                 routing add ahead of them (50 ps of hold at every corner).
 #
 # Values: the largest fit of the runs that read a class as the flow now does
-# (scripts/fit_tables.py margins on runs/tables/margins_f10.tcl and
-# margins_f11.tcl), plus the largest change of a fit between runs F10 and F11
-# at that stage: 60 ps at synthesis (registers), 0 at placement (registers),
-# 15 at the tree stage (gate enables) and 15 at global route (registers).
-# The gate clock pins' lead before the tree (constraints/foehn_roi_common.sdc)
-# lowers every earlier gate-enable fit by its 37 ps. Placement now makes the
-# gate copies, so no earlier fit applies to its gate enables: their fit is
-# trial run T1's placement against F11's routed slack, and their allowance
+# (scripts/fit_tables.py margins on runs/tables/margins_f10.tcl,
+# margins_f11.tcl and margins_t1.tcl), plus the largest change of a fit
+# between runs F10 and F11 at that stage: 60 ps at synthesis (registers), 0
+# at placement (registers), 15 at the tree stage (gate enables) and 15 at
+# global route (registers). The gate clock pins' lead before the tree
+# (constraints/foehn_roi_common.sdc) lowers every earlier gate-enable fit by
+# its 37 ps. Placement now makes the gate copies, so no earlier fit applies
+# to its gate enables: their fit is trial run T1's placement against F11's
+# routed slack (15 ps; against T1's own routed slack 0), and their allowance
 # the tree stage's, because placement now reads the copies' enable nets as
-# the tree stage reads them before it repairs.
+# the tree stage reads them before it repairs. T1's fit on its own final
+# layout (runs/tables/margins_t1.tcl) is the largest for registers at
+# synthesis, placement, the tree stage and global route, and for memory
+# inputs at every stage: a classifier broadcast path that placement and
+# later repair buffer in a long chain, and the row-buffer write data that
+# take hold buffers after the tree.
 #
 #   stage         class          F10   F11   T1   allowance  margin
-#   synthesis     register       260   200    -      60        320
-#                 gate enable    303   313    -      60        375
-#                 memory input   400     -    -      60        460
-#   placement     register         0     0    0       0          0
-#                 gate enable      -     -   15      15         30
-#                 memory input   250     -    -       0        250
-#   clock_tree    register         5    15    -      15         30
-#                 gate enable      0    15    -      15         30
-#                 memory input    15     -    -      15         30
-#   global_route  register         5    20    -      15         35
-#                 gate enable      0     0    -      15         15
-#                 memory input    30     -    -      15         45
+#   synthesis     register       260   200   405      60        465
+#                 gate enable    303   313   320      60        380
+#                 memory input   400     -   420      60        480
+#   placement     register         0     0   180       0        180
+#                 gate enable      -     -    15      15         30
+#                 memory input   250     -   350       0        350
+#   clock_tree    register         5    15    60      15         75
+#                 gate enable      0    15     0      15         30
+#                 memory input    15     -   195      15        210
+#   global_route  register         5    20    25      15         40
+#                 gate enable      0     0    10      15         25
+#                 memory input    30     -   175      15        190
 #
 # No memory input was among F11's 200 worst endpoints. Hold values are not
 # fitted.
 set stage_margins {
-    synthesis    {setup 320 hold 0  gate_enable 375 memory_input 460}
-    placement    {setup 0   hold 0  gate_enable 30  memory_input 250}
-    clock_tree   {setup 30  hold 20 gate_enable 30  memory_input 30}
-    global_route {setup 35  hold 10 gate_enable 15  memory_input 45}
+    synthesis    {setup 465 hold 0  gate_enable 380 memory_input 480}
+    placement    {setup 180 hold 0  gate_enable 30  memory_input 350}
+    clock_tree   {setup 75  hold 20 gate_enable 30  memory_input 210}
+    global_route {setup 40  hold 10 gate_enable 25  memory_input 190}
 }
 
 # REPAIR MARGINS
