@@ -99,7 +99,8 @@ so that release 1.4 comes from the same run. What has landed for it:
   the final layout) the most optimistic gate enable at placement read 32.4 ps
   over F11's routed slack, where F11's own placement read 303.2 ps
   (runs/t1_gate_copies.rst).
-- A new stage-margin table, derived from the fits of F10, F11 and T1 with the
+- A new stage-margin table, derived from the fits of F10, F11 and T1 (T1's on
+  its own final layout included) with the
   spread between F10 and F11 as allowance (doc/technology.rst, Stage margins).
   No whole run has checked it.
 - The layer RC table stays the kit's fit: on F11's global routes it reads the
@@ -116,11 +117,15 @@ so that release 1.4 comes from the same run. What has landed for it:
   been run only on F11's final database, as a trial. `make signoff` now also
   builds the ECO from the final database and runs its configuration and its
   own checks (clock, scan shift through its chains, four-state on the patched
-  RTL); no run has done that yet, and the wire-delay correlation on the nets
-  that the ECO routes globally is not written. The `except` list of the ECO's
-  frozen table names the old read-data gates of F11's database, which the ECO
-  removes; on release 1.3's database those cells have other names, so the
-  list must be renewed from that run's `build/eco1/flow/removed_cells.txt`.
+  RTL, and the wire-delay correlation on the nets that the ECO routes
+  globally, `make eco1-correlate`); no run has done that yet. The ECO leaves
+  the old read-data gates in place, unloaded (build/eco1/flow/dead_cells.txt),
+  so that its frozen table keeps the placement with no exception naming one
+  run's cells; its goals on the frozen figures (cells added at most 572,
+  start nets rerouted at most 2,288, none moved, removed or resized) come
+  from the patch's size, as signoff/foehn_roi_eco1.toml derives them. The
+  stage margins do not apply to the ECO, since no stage before routing runs
+  again.
 
 ## Layout of the repository
 
@@ -186,6 +191,9 @@ ones marked with a star after the GDS, beside the sign-off command.
   in CI).
 - scripts/correlate_wires.tcl (*) compares the global-route wire delay with the
   OpenRCX extraction on nets over 50 um and fits per-layer R and C factors.
+  With CORRELATION_NETS it compares only the nets of a list: `make
+  eco1-correlate` gives it the nets that ECO 1 routed globally, against the
+  ECO's extraction (a list file that is missing or names no net fails it).
   scripts/correlation_study.py splits the difference into its terms and tries
   coupling from global-route congestion.
 - scripts/stage_margins.tcl (*) compares each stage's own report of setup
@@ -237,10 +245,11 @@ See signoff/pending for every open item with its figure.
   on F11 by up to 18.2 ps at placement, on the enables of clock-gate copies,
   whose fit rose from 255 to 285 ps between the two runs. Placement now makes
   the copies, and a new table waits for the next whole run
-  (doc/technology.rst, Stage margins). On trial T1 that table keeps every
-  gate enable within 20 ps but misses on registers and memory inputs by up to
-  198.4 ps at placement, on a classifier broadcast net that placement
-  and later repair buffered in a long chain.
+  (doc/technology.rst, Stage margins). On trial T1 a first such table kept
+  every gate enable within 20 ps but missed on registers and memory inputs by
+  up to 198.4 ps at placement, on a classifier broadcast net that placement
+  and later repair buffered in a long chain; the table now takes T1's own fit
+  as well, and no run it was not fitted to has checked it.
 - A second draw of mutants (`signoff run ... --only mutants --seed 2`), which
   the sign-off does not judge, catches 24 of 30 against the bar of 26 (19 of
   20 in control). Of its 13 first survivors, 6 are now caught by new checks,
@@ -251,8 +260,16 @@ See signoff/pending for every open item with its figure.
   memory leaf buffers at the macros' pin edges took 71.9 ps against about
   35 ps for the others. Trial T2 gave those memory buffers a bottom buffer of
   their own, and the net still took 66.2 ps on its global routes, so that
-  change was dropped and the cause is open (runs/t1_gate_copies.rst). A whole
-  run whose tree has such a net can miss the insertion limit.
+  change was dropped. Read on T1's routed layout, the net
+  (`tree_clk_core_l7_72`, its loads along the top edge of the row-buffer
+  macros, 48 um across) has 196.5 um of wire, 132.9 um of it on M7, against
+  a median of 33.2 um for the 128 bottom nets: nets that clock no register
+  route on the trunk layers M6 and M7 only, and in the strip above the
+  macros M6's tracks are 50 to 90% taken by signal wires, so the router
+  detours the net up to 37 um away. A second net at the classifier's
+  memories (`tree_clk_core_l7_127`, 142.7 um) is the same case. No remedy
+  has been tried; a whole run whose tree has such a net can miss the
+  insertion limit.
 - The readings make each stage pessimistic on most endpoints: on F11 the
   mean endpoint of synthesis reads 239.5 ps below routed slack after its
   margin.
