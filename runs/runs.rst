@@ -279,6 +279,15 @@ Synthesis rows use ideal clocks and no wires.
      - not read
      - 
      - insertion 320.5 ps, skew 71.7 ps on the global routes
+   * - T3
+     - 6962be5 (T1's tree stage database, tree nets on M4 to M7)
+     - first global route
+     - -57.6 before repair
+     - not repaired
+     - not read
+     - 0
+     - 
+     - insertion 385.7 ps, skew 67.8 ps on the global routes (same reading of T1: 321.0, 69.1)
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -384,4 +393,7 @@ T1 resumes F11 from its global placement with the clock-gate copies made at
 placement, and runs to the final layout; T2 builds T1's tree again with each
 bottom group's memory leaf buffers on a buffer of their own and stops at the
 first global route (runs/t1_gate_copies.rst). T1's routed core clock read
-350.4 ps of insertion after the ECO, over the limit.
+350.4 ps of insertion after the ECO, over the limit. T3 routes T1's tree
+stage database globally with the tree's non-leaf nets allowed on M4 to M7
+instead of M6 and M7; it shortens the detoured bottom net and lengthens the
+tree, and was dropped.

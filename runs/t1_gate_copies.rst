@@ -1,4 +1,4 @@
-T1 and T2: gate copies at placement
+T1 to T3: gate copies at placement
 ===================================
 
 Trial T1 resumes run F11 from its global placement (``global_place.odb``)
@@ -114,9 +114,54 @@ on its first global routes. The memories' own nets took 45.9 and 56.4 ps, but
 ``tree_clk_core_l7_72`` without them still took 66.2 ps against 39.7 ps for
 the next net, and the tree reached 320.5 ps with 71.7 ps of skew on the
 global routes (T1 after its global-route repair: 321.0 and 69.1 ps). The
-memories are therefore not the cause, and the change was dropped. The cause
-of that net's delay is open. A whole run whose tree has such a net can miss
-the 350 ps limit.
+memories are therefore not the cause, and the change was dropped.
+
+The net's wire is the cause. Read from T1's routed DEF, ``tree_clk_core_l7_72``
+has 196.5 um of wire (54.8 um on M6, 132.9 um on M7) for loads that lie along
+the top edge of the row-buffer macros between x = 144.9 and 193.3 um and
+y = 87.5 and 89.6 um, and its wires reach y = 125.5 um; the median of the
+128 bottom nets is 33.2 um. Its global route on T1's database already has
+212.6 um (58 um on M6, 150 um on M7), and the next, ``tree_clk_core_l7_127``
+at the classifier's memories, 144.5 um, against a median of 36.9 um for the
+152 tree nets. Nets that clock no register route on the trunk layers M6 and
+M7 only (flow/route.tcl), and between the row-buffer macros and the
+candidate queue (x = 145 to 193 um, y = 88 to 128 um) the routed signal
+wires take 42 to 56% of M6's track length in every 4 um band, which with the
+power straps and the global router's adjustment leaves the horizontal layer
+of the trunk little room there, so the router takes the net up and down M7.
+The placement estimate, a Steiner tree, does not see the detour.
+
+Trial T3 routed T1's tree stage database globally (3 threads, commit
+6962be5's scripts) twice, once as the flow does and once with the tree's
+non-leaf nets allowed on M4 to M7, and read the tree on the global routes
+before any repair:
+
+.. list-table:: T1's tree stage database, first global route
+   :header-rows: 1
+
+   * - non-leaf tree nets on
+     - ``tree_clk_core_l7_72``
+     - median tree net
+     - core clock insertion, skew at SS
+     - worst setup at SS
+   * - M6 and M7 (the flow)
+     - 212.6 um (58 M6, 150 M7)
+     - 36.9 um
+     - 321.0, 69.1 ps
+     - -79.4 ps
+   * - M4 to M7
+     - 107.1 um (47 M4, 55 M5)
+     - not read
+     - 385.7, 67.8 ps
+     - -57.6 ps
+
+With M4 and M5 open, the global router moves the whole tree down to them
+(the root net ``tree_clk_core_l0_0`` 104 um on M4), whose resistance is
+higher, and the insertion rises by 65 ps although the detour is gone. The
+change was dropped. A remedy has to act on the bottom nets alone (OpenROAD
+sets one layer range for all clock nets) or on the signal wiring in that
+strip; none was in the next whole run, and a whole run whose tree has such a
+net can miss the 350 ps limit.
 
 After the ECO, T1 had no setup or hold miss at SS and FF on its extracted
 layout (round 2: nothing to repair), and its core clock read 350.4 ps of

@@ -265,11 +265,14 @@ See signoff/pending for every open item with its figure.
   macros, 48 um across) has 196.5 um of wire, 132.9 um of it on M7, against
   a median of 33.2 um for the 128 bottom nets: nets that clock no register
   route on the trunk layers M6 and M7 only, and in the strip above the
-  macros M6's tracks are 50 to 90% taken by signal wires, so the router
+  macros signal wires take 42 to 56% of M6's track length (up to 94% of single tracks), so the router
   detours the net up to 37 um away. A second net at the classifier's
-  memories (`tree_clk_core_l7_127`, 142.7 um) is the same case. No remedy
-  has been tried; a whole run whose tree has such a net can miss the
-  insertion limit.
+  memories (`tree_clk_core_l7_127`, 142.7 um) is the same case. Trial T3
+  allowed the tree's non-leaf nets M4 to M7: the detour went (107.1 um), but
+  the router moved the whole tree down to M4 and M5 and the insertion on the
+  first global routes rose from 321.0 to 385.7 ps, so it was dropped
+  (runs/t1_gate_copies.rst). A whole run whose tree has such a net can miss
+  the insertion limit.
 - The readings make each stage pessimistic on most endpoints: on F11 the
   mean endpoint of synthesis reads 239.5 ps below routed slack after its
   margin.
