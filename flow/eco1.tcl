@@ -60,6 +60,26 @@ if {[info exists ::env(ECO1_UNROUTED)]} {
 if {$step eq "patch"} {
   read_design [file join $start_dir final.odb]
   set block [ord::get_db_block]
+
+  # The release's own ECO stage holds the tree's nets and cells with the
+  # database's dont-touch flag while it repairs, and the flag stays in its
+  # final database (run F12: ODB-0373 on the first new gate's clock input).
+  # The patch connects new gates, registers and delay pads to tree nets, so
+  # the flags are cleared here; the repair rounds below set holds of their own.
+  set cleared {net 0 cell 0}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      dict incr cleared net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      dict incr cleared cell
+    }
+  }
+  puts "patch: dont-touch cleared on [dict get $cleared net] nets and [dict get $cleared cell] cells of the start"
   remove_fillers
   global_route -start_incremental
 
