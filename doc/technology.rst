@@ -508,8 +508,17 @@ on ``u_row_buffer.bank[1].u_sram.u_macro/wd_in[120]``. T1 also has the clock
 tree of 350.4 ps and 77.7 ps of skew described there, and its own fit is in
 ``runs/tables/margins_t1.tcl``. That fit is the largest of the three runs for
 registers at every stage after synthesis's and for memory inputs at every
-stage, so the table above takes it, with the same allowances; the table has
-not yet been checked on a whole run.
+stage, so the table above takes it, with the same allowances.
+
+Run F12 (runs/f12_release.rst), the first whole run that the table above was
+not fitted to, meets the target at every stage. Its most optimistic
+endpoints read -45.1, -96.6, -18.9 and +3.8 ps at synthesis, placement, the
+tree stage and global route, and its own fit is 255, 65, 25 and 25 ps for
+registers and 315, 0, 0 and 0 ps for gate enables
+(``runs/tables/margins_f12.tcl``). No memory input is among F12's 200 worst
+endpoints. The table is therefore pessimistic by the difference between
+T1's fit and F12's, which a later block can take as the spread between two
+placements of the same design.
 
 .. list-table:: Most optimistic endpoint, ps, on F11 (limit 20)
    :header-rows: 1

@@ -288,6 +288,15 @@ Synthesis rows use ideal clocks and no wires.
      - 0
      - 
      - insertion 385.7 ps, skew 67.8 ps on the global routes (same reading of T1: 321.0, 69.1)
+   * - F12
+     - 81549ae (flow 6962be5)
+     - whole flow from an empty build folder, GDS, sign-off; release 1.3
+     - +28.5
+     - 0
+     - +6.0
+     - 0
+     - none (sign-off routing, 6 of 6)
+     - gate copies at placement (953); the ECO added 10 hold buffers; insertion 320.8 ps, skew 43.4 ps at SS; SIGNOFF PASS with 28 checks passed; stage margins met (-45.1, -96.6, -18.9, +3.8 ps), wire-delay correlation missed (23.5%); ECO 1 stopped in its patch step (ODB-0373) (runs/f12_release.rst)
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate

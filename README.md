@@ -13,62 +13,58 @@ clock.
 ![routed floorplan: macros, placed cells, the clock trunk in yellow, pins](runs/final.png)
 
 **The sign-off command gives SIGNOFF PASS, and the block is not signed off
-on two own targets.** Run F11, the whole flow of commit d8a1ce0 from an empty
-build folder (runs/f11_release.rst), ended SIGNOFF PASS with 28 checks
-passed, routing among them, and release 1.2 is that layout, whose release
-run passes the release bars too (29 checks passed). Two own checks
-miss their targets and stay in signoff/pending: the global-route wire-delay
-correlation (24.3% of nets within 10% against 90%, best 35.7% on F1 after
-three attempts), because coupling to neighbouring wires, which a global route
-cannot see, is most of the extracted capacitance, and the stage margins
-(38.2 ps optimistic at placement against 20 ps), because the enables of
-clock-gate copies needed 30 ps more margin on F11 than on F10, to which the
-table was fitted. The routed layout with its wires is in
-runs/final_routing.png.
+on one own target.** Run F12, the whole flow of commit 6962be5 from an empty
+build folder (runs/f12_release.rst), ended SIGNOFF PASS with 28 checks
+passed, and its layout is release 1.3. Every own check passes but the
+global-route wire-delay correlation (23.5% of nets within 10% against 90%,
+best 35.7% on F1 after three attempts), which stays in signoff/pending,
+because coupling to neighbouring wires, which a global route cannot see, is
+most of the extracted capacitance. The stage margins now meet their target on
+F12, the first run that their table was not fitted to. ECO 1 (release 1.4)
+did not run in F12: its patch step stopped on the release database's
+dont-touch flags, which a later commit clears. The routed layout with its
+wires is in runs/final_routing.png.
 
 ## Targets and results
 
-Figures come from run F11 and its sign-off, recorded in runs/signoff.csv,
-unless another run is named. F11 is commit d8a1ce0. Later commits change the
-flow, the constraints before the tree, the testbench and the stage margins
-for release 1.3, and add ECO 1 for release 1.4 (see Work towards releases 1.3
-and 1.4 below); no whole run has carried them yet, so no figure below comes
-from them. The runs are recorded in runs/runs.rst.
+Figures come from run F12 and its sign-off, recorded in runs/signoff.csv,
+unless another run is named. F12 is commit 6962be5. The runs are recorded in
+runs/runs.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F11 sign-off, bench |
-| testbench, 12 runs | all pass | 17 of 17 items | F11 sign-off, bench |
-| record latency at the detection port | 1,741 + tx core cycles (Foehn-ROI interface, Record latency) | 6 of 6 records exact | F11 sign-off, bench (`positions`) |
-| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F11 sign-off, gatesim |
-| line and branch coverage | 90% | 99.7% and 98.8% | F11 sign-off, coverage |
-| mutants caught | 85% of all, 70% in control | 93.3% and 95.0% | F11 sign-off, mutants |
-| logic cells | about 50,000 (ceiling 100,000) | 68,033 | F11 synthesis |
-| final netlist against the RTL | proved | proved, no point left | F11 sign-off, rtl |
-| core clock 943 ps, setup at SS | WNS >= 0 | +23.2 ps (42 of 42 slack items pass) | F11 sign-off, slack |
-| hold at FF and TT | >= 0 | +6.5 ps at FF, +15.0 ps at TT | F11 sign-off, slack |
-| slew and capacitance | Liberty and SDC limits | pass (13 of 13 items), worst slew 270.1 ps against 320 at SS | F11 sign-off, electrical |
-| clock-pin slew at TT | at most 60 ps | 55.5 ps (22 of 22 items pass) | F11 sign-off, clocks |
-| core insertion delay | at most 350 ps | 321.1 ps at SS, 250.9 at TT, 211.1 at FF | F11, scripts/check_clock.tcl |
-| core skew | at most 80 ps | 47.5 ps at SS, 41.2 at TT, 39.2 at FF | F11, scripts/check_clock.tcl |
-| 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.64% | F11 floorplan |
-| SLVT share | at most 35% | 0.53% (477 of 90,252 instances) | F11, drive swap stage |
-| static IR drop per rail | at most 3% | 2.23% at worst (VSS) | F11 sign-off, ir |
-| DRC | clean | clean on the 107 of 532 windows drawn, 258 rules | F11 sign-off, drc |
-| routing | no marker | none (6 of 6 items pass; F3: 26, F4: 4, F6, F7, F9 and F10: 1) | F11 sign-off, routing |
-| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F11 sign-off |
-| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | missed: 24.3% (33.1% by latest load); best 35.7%, three attempts | F11 and F1, scripts/correlate_wires.tcl |
-| stage margins | at most 20 ps optimistic | missed: 19.5, 38.2, 21.2 and 21.2 ps at synthesis, placement, clock tree and global route (the most optimistic endpoint of each) | F11, scripts/stage_margins.tcl |
-| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F11 |
-| four-state after reset | no unknown control output | none unknown | F11 |
+| cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F12 sign-off, bench |
+| testbench, 12 runs | all pass | 17 of 17 items | F12 sign-off, bench |
+| record latency at the detection port | 1,741 + tx core cycles (Foehn-ROI interface, Record latency) | 6 of 6 records exact | F12 sign-off, bench (`positions`) |
+| testbench on the synthesized and final netlists | all pass | 24 of 24 items | F12 sign-off, gatesim |
+| line and branch coverage | 90% | 99.75% and 98.8% | F12 sign-off, coverage |
+| mutants caught | 85% of all, 70% in control | 93.3% and 95.0% | F12 sign-off, mutants |
+| logic cells | about 50,000 (ceiling 100,000) | 68,019 | F12 sign-off, size |
+| final netlist against the RTL | proved | proved, no point left | F12 sign-off, rtl |
+| core clock 943 ps, setup at SS | WNS >= 0 | +28.5 ps (42 of 42 slack items pass) | F12 sign-off, slack |
+| hold at FF and TT | >= 0 | +6.0 ps at FF, +19.5 ps at TT | F12 sign-off, slack |
+| slew and capacitance | Liberty and SDC limits | pass (13 of 13 items), worst slew 285.8 ps against 320 at SS | F12 sign-off, electrical |
+| clock-pin slew at TT | at most 60 ps | 52.0 ps (22 of 22 items pass) | F12 sign-off, clocks |
+| core insertion delay | at most 350 ps | 320.8 ps at SS, 254.9 at TT, 221.5 at FF | F12, scripts/check_clock.tcl |
+| core skew | at most 80 ps | 43.4 ps at SS, 43.8 at TT, 47.9 at FF | F12, scripts/check_clock.tcl |
+| 3:2 outline, starting utilization | 275.4 x 183.6 um, 53% | 275.4 x 183.6 um, 53.64% | F12 floorplan |
+| SLVT share | at most 35% | 0.47% (420 of 90,312 instances) | F12, drive swap stage |
+| static IR drop per rail | at most 3% | 2.22% at worst (VSS) | F12 sign-off, ir |
+| DRC | clean | clean on the 107 of 532 windows drawn, 258 rules | F12 sign-off, drc |
+| routing | no marker | none (6 of 6 items pass; F3: 26, F4: 4, F6, F7, F9 and F10: 1) | F12 sign-off, routing |
+| equivalence, LVS, grid, placement, macros, crossings, power, corners, parasitics, SDC, structure | pass | pass | F12 sign-off |
+| global-route vs extracted wire delay | 90% of nets over 50 um within 10% | missed: 23.5% (32.5% by latest load); best 35.7%, three attempts | F12 and F1, scripts/correlate_wires.tcl |
+| stage margins | at most 20 ps optimistic | met: -45.1, -96.6, -18.9 and +3.8 ps at synthesis, placement, clock tree and global route (the most optimistic endpoint of each; F11: 19.5, 38.2, 21.2, 21.2) | F12, scripts/stage_margins.tcl |
+| scan shift, eight chains | pass | 8 of 8 on the routed netlist | F12 |
+| four-state after reset | no unknown control output | none unknown | F12 |
 
 The wire-delay target is missed after three attempts, and stays open with its
 best figure: coupling to neighbouring wires is 59% of the extracted
 capacitance, and even a factor fitted to each net alone brings only 70.1% of
-the nets within 10%. The stage margins met the target on F10 with the
-readings that the flow's reports now carry, and miss it on F11, the first run
-that their table was not fitted to. F11's own fit is in
-runs/tables/margins_f11.tcl.
+the nets within 10%. The stage margins are met on F12 with a table that
+carries trial T1's fit, so the stages read most endpoints well below their
+routed slack (mean 449.5 ps below at synthesis and 234.1 ps at placement).
+F12's own fit, which is smaller, is in runs/tables/margins_f12.tcl.
 
 ## Releases
 
@@ -88,44 +84,33 @@ clock's trunk under the trunk rule, repairs slews at global route to 35%
 below the limit, reads the stage margins from the flow's own reports, and
 specifies and checks the record latency at the detection port.
 
-## Work towards releases 1.3 and 1.4
+## ECO 1 and release 1.4
 
-Release 1.3 is to come from one clean `make signoff` that also builds ECO 1,
-so that release 1.4 comes from the same run. What has landed for it:
+ECO 1 adds `DETECTION_STALLS` at 0x018 (doc/interface.rst) to release 1.3 as
+a patch in eco/ (`make eco1-source`, `make eco1-synth`) and a script on
+release 1.3's final database (`make eco1`), with its own sign-off
+configuration (signoff/foehn_roi_eco1.toml). The patched testbench passes 17
+of 17 items, each of the five faults of the ECO's configuration fails it,
+and coverage and mutants pass on the patched design (99.75% of lines,
+mutants 28 of 30 and 19 of 20). CI runs the patched testbench.
 
-- Placement makes the clock-gate copies right after global placement, and the
-  constraints before the tree give each gate's clock pin the 37 ps lead that
-  the tree gives it. On trial run T1 (F11's global placement, the flow to
-  the final layout) the most optimistic gate enable at placement read 32.4 ps
-  over F11's routed slack, where F11's own placement read 303.2 ps
-  (runs/t1_gate_copies.rst).
-- A new stage-margin table, derived from the fits of F10, F11 and T1 (T1's on
-  its own final layout included) with the
-  spread between F10 and F11 as allowance (doc/technology.rst, Stage margins).
-  No whole run has checked it.
-- The layer RC table stays the kit's fit: on F11's global routes it reads the
-  200 worst endpoints at -1.0 ps mean optimism against +15.1 ps for a table
-  fitted to F11's extracted totals (doc/technology.rst, Wire RC before
-  extraction; `make layer-rc`).
-- ECO 1 adds `DETECTION_STALLS` at 0x018 (doc/interface.rst) as a patch in
-  eco/ (`make eco1-source`, `make eco1-synth`), with its own sign-off
-  configuration (signoff/foehn_roi_eco1.toml) and a script on release 1.3's
-  final database (`make eco1`). The patched testbench passes 17 of 17 items,
-  each of the five faults of the ECO's configuration fails it, and coverage
-  and mutants pass on the patched design (99.75% of lines, mutants 28 of 30
-  and 19 of 20). CI runs the patched testbench. The ECO's script has so far
-  been run only on F11's final database, as a trial. `make signoff` now also
-  builds the ECO from the final database and runs its configuration and its
-  own checks (clock, scan shift through its chains, four-state on the patched
-  RTL, and the wire-delay correlation on the nets that the ECO routes
-  globally, `make eco1-correlate`); no run has done that yet. The ECO leaves
-  the old read-data gates in place, unloaded (build/eco1/flow/dead_cells.txt),
-  so that its frozen table keeps the placement with no exception naming one
-  run's cells; its goals on the frozen figures (cells added at most 572,
-  start nets rerouted at most 2,288, none moved, removed or resized) come
-  from the patch's size, as signoff/foehn_roi_eco1.toml derives them. The
-  stage margins do not apply to the ECO, since no stage before routing runs
-  again.
+- `make signoff` builds the ECO after the release's own checks and runs its
+  configuration and its own checks: the clock check on its layout, the scan
+  shift through its chains, four-state on the patched RTL, and the wire-delay
+  correlation on the nets that the ECO routes globally (`make
+  eco1-correlate`). The stage margins do not apply to the ECO, since no
+  stage before routing runs again.
+- The ECO leaves the old read-data gates in place, unloaded
+  (build/eco1/flow/dead_cells.txt), so that its frozen table keeps the
+  placement with no exception naming one run's cells. Its goals on the
+  frozen figures (cells added at most 572, start nets rerouted at most
+  2,288, none moved, removed or resized) come from the patch's size, as
+  signoff/foehn_roi_eco1.toml derives them.
+- In run F12 the ECO's patch step stopped with ODB-0373: the release's own
+  ECO stage leaves the dont-touch flag on every clock net and tree cell that
+  it held while repairing, and F11's database, the only one the ECO had
+  been tried on, had none. Commit dfc6236 clears the flags first. Release
+  1.4 needs a whole `make signoff` of a commit that has it.
 
 ## Layout of the repository
 
@@ -241,15 +226,10 @@ See signoff/pending for every open item with its figure.
   driver can stay over the limit at a far load. The drive swap stage mends
   such pins without routing where a faster flavour of the driver is enough,
   and leaves a slew that the wire sets, as on F7's write-data nets.
-- The stage margins of release 1.2 were fitted to F10 and miss the target
-  on F11 by up to 18.2 ps at placement, on the enables of clock-gate copies,
-  whose fit rose from 255 to 285 ps between the two runs. Placement now makes
-  the copies, and a new table waits for the next whole run
-  (doc/technology.rst, Stage margins). On trial T1 a first such table kept
-  every gate enable within 20 ps but missed on registers and memory inputs by
-  up to 198.4 ps at placement, on a classifier broadcast net that placement
-  and later repair buffered in a long chain; the table now takes T1's own fit
-  as well, and no run it was not fitted to has checked it.
+- The stage margins meet their target on F12 because the table carries trial
+  T1's fit on classifier and row-buffer paths that are not among F12's worst
+  endpoints, so each stage reads most endpoints far below routed slack. F12's
+  own fit is 255, 65, 25 and 25 ps for registers (runs/tables/margins_f12.tcl).
 - A second draw of mutants (`signoff run ... --only mutants --seed 2`), which
   the sign-off does not judge, catches 24 of 30 against the bar of 26 (19 of
   20 in control). Of its 13 first survivors, 6 are now caught by new checks,
@@ -267,7 +247,9 @@ See signoff/pending for every open item with its figure.
   route on the trunk layers M6 and M7 only, and in the strip above the
   macros signal wires take 42 to 56% of M6's track length (up to 94% of single tracks), so the router
   detours the net up to 37 um away. A second net at the classifier's
-  memories (`tree_clk_core_l7_127`, 142.7 um) is the same case. Trial T3
+  memories (`tree_clk_core_l7_127`, 142.7 um) is the same case. On F12 the
+  tree met the limit (320.8 ps), and `tree_clk_core_l7_127` was again the
+  longest bottom net on the global routes (145.5 um). Trial T3
   allowed the tree's non-leaf nets M4 to M7: the detour went (107.1 um), but
   the router moved the whole tree down to M4 and M5 and the insertion on the
   first global routes rose from 321.0 to 385.7 ps, so it was dropped
