@@ -6,9 +6,10 @@ Foehn-ROI is built on the ASAP7 kit as the OpenROAD flow scripts install it
 threshold flavours and the kit's fakeram macros. These notes give the choices
 that we made on top of the kit, with the figures of the run that backs each
 one, so that a later block can start from them. Every figure here names its
-run. The latest is run F11, the whole flow of release 1.2 from an empty build
-folder (Runs, and F11: the ECO's spacing marker at its cause, stage margins
-from the flow's reports, release 1.2). Older figures come from run F6, the
+run. The latest is run F12, the whole flow of release 1.3 from an empty build
+folder (Runs, and F12: gate copies at placement, the margin table checked,
+release 1.3). Studies that were not repeated on F12 keep the figures of run
+F11, the whole flow of release 1.2. Older figures come from run F6, the
 routed layout of release 1.1, or from run F4, whose stages F6 shares up to
 detailed routing. A few studies have only been made on run F1, the frozen RTL
 routed to GDS without the ECO (Runs, and F1: whole sign-off), and their
@@ -107,8 +108,9 @@ keep only the narrow-wire spacing of 0.032 um to it, where the LEF's spacing
 table asks 0.072 um next to any wire over 0.033 um. Runs F4 to F10 left one
 to four such markers, which only the sign-off's routing check found. The ECO
 gives every trunk wire a patch of its drawn outline before it routes
-(``flow/eco.tcl``), and routes no trunk net again. Run F11's routing check
-passes with no marker, and its drc check on 107 of the die's 532 windows.
+(``flow/eco.tcl``), and routes no trunk net again. The routing checks of runs
+F11 and F12 pass with no marker, and so do their drc checks on 107 of the
+die's 532 windows.
 
 pdngen's default via arrays break the deck's spacing between M6 and M7 and
 between M8 and M9. We connect M6 to M7 with a cut pitch of 0.078 um and M8 to
@@ -125,8 +127,9 @@ Taps, fillers, decaps and macros are not counted, since none of them has a
 flavour choice. Every stage that repairs timing checks the share
 (``check_slvt_share``) and stops above the limit.
 
-Run F11 uses SLVT for 0.53% of its instances (477 of 90,252), read by the
-drive swap stage on the final netlist, which swapped none (F6: 0.37%).
+Run F12 uses SLVT for 0.47% of its instances (420 of 90,312), read by the
+drive swap stage on the final netlist, which swapped none (F11: 0.53%, F6:
+0.37%).
 
 Clock tree cells
 ----------------
@@ -292,8 +295,9 @@ Correlation with extraction
 
 We compare the Elmore delay from driver to each load after global routing
 with the OpenRCX extraction of the routed layout, on the nets over 50 um. The
-target is 90% of those nets with every load within 10%. Run F11 has 4,213
-matched nets, run F6 4,166 of its 4,232, and run F1 4,264, all matched.
+target is 90% of those nets with every load within 10%. Run F12 has 4,158
+matched nets of its 4,164, run F11 4,213, run F6 4,166 of its 4,232, and run
+F1 4,264, all matched.
 
 .. list-table:: Nets with every load within 10%
    :header-rows: 1
@@ -302,25 +306,30 @@ matched nets, run F6 4,166 of its 4,232, and run F1 4,264, all matched.
      - run F1
      - run F6
      - run F11
+     - run F12
    * - the table above
      - 22.9%
      - 23.0%
      - 24.3%
+     - 23.5%
    * - per-layer R and C fitted to the routed totals
      - 19.6%
      - 18.4%
      - 20.3%
+     - 19.8%
    * - coupling taken from each route's global-route congestion
      - 35.7%
+     - not run
      - not run
      - not run
    * - a factor fitted to each net alone (bound)
      - 70.1%
      - not run
      - not run
+     - not run
 
-The target is still missed. Run F11 puts 24.3% of the nets within 10% with
-the table above (33.1% by the latest load), and the best figure so far is the 35.7% of the coupling estimate
+The target is still missed. Run F12 puts 23.5% of the nets within 10% with
+the table above (32.5% by the latest load; F11 24.3% and 33.1%), and the best figure so far is the 35.7% of the coupling estimate
 on run F1. The fitted totals agree with extraction within a few percent on
 every layer, so the spread lies inside the nets. On run F1 coupling was 59% of
 the extracted capacitance, and it depends on the neighbouring wires, which a
