@@ -151,6 +151,25 @@ ECO had nothing to repair, so its database had no such flag, and the ECO's
 trial on F11 never met it. Commit dfc6236 clears the flags at the start of
 the patch step. ECO 1 on F12's database is recorded as run E4.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 6962be5 and F12's layout. On F12's build folder and
+checkout:
+
+- ``signoff run signoff/foehn_roi.toml --release -j 8 --out
+  build/signoff/release`` took 4,550 s beside the ECO's working run and
+  passed:
+
+  ::
+
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS foehn_roi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- ``make views VIEWS_THREADS=4`` and ``make views-tables RUN_NAME=F12``:
+  "VIEWS CHECK PASSED: every view read by its tool, the models compared at
+  ss, tt and ff". doc/integration.rst takes its tables from them.
+
 What was not run
 ----------------
 

@@ -15,7 +15,8 @@ clock.
 **The sign-off command gives SIGNOFF PASS, and the block is not signed off
 on one own target.** Run F12, the whole flow of commit 6962be5 from an empty
 build folder (runs/f12_release.rst), ended SIGNOFF PASS with 28 checks
-passed, and its layout is release 1.3. Every own check passes but the
+passed, and its layout is release 1.3, whose release run passes too (29 checks
+passed). Every own check passes but the
 global-route wire-delay correlation (23.5% of nets within 10% against 90%,
 best 35.7% on F1 after three attempts), which stays in signoff/pending,
 because coupling to neighbouring wires, which a global route cannot see, is
@@ -73,16 +74,16 @@ F12's own fit, which is smaller, is in runs/tables/margins_f12.tcl.
 | 1.0 | add46dc | F5 (`make signoff SIGNOFF_ARGS=--record THREADS=10` on F4's stage outputs) | `signoff run signoff/foehn_roi.toml --release`: SIGNOFF FAIL, 28 checks passed (record 18 of 18 figures against runs/signoff.csv), routing failed on the four M6 spacing markers |
 | 1.1 | 2998167 | F6 (`make signoff SIGNOFF_ARGS=--record THREADS=8` on F4's stage outputs to detailed routing) | `signoff run signoff/foehn_roi.toml --release -j 6`: SIGNOFF FAIL, 28 checks passed (record 18 of 18), routing failed on one M6 spacing marker |
 | 1.2 | d8a1ce0 | F11 (`make signoff SIGNOFF_ARGS=--record THREADS=12`, the whole flow from an empty build folder) | `signoff run signoff/foehn_roi.toml --release -j 14`: SIGNOFF PASS, 29 checks passed (record 18 of 18 figures against runs/signoff.csv) |
+| 1.3 | 6962be5 | F12 (`make signoff SIGNOFF_ARGS=--record THREADS=12`, the whole flow from an empty build folder) | `signoff run signoff/foehn_roi.toml --release -j 8`: SIGNOFF PASS, 29 checks passed (record 18 of 18 figures against runs/signoff.csv) |
 
-Release 1.2 is the first whose sign-off run passes. It is not signed off on
-the wire-delay correlation and the stage margins above. The hand-off views of
-F11 (`make views`, `make views-tables RUN_NAME=F11`) were read back by their
-tools and passed, and doc/integration.rst takes its figures from them and
-from F11's sign-off. Against 1.1, release 1.2 routes the ECO against the
-trunk's drawn outline and never routes a trunk net again, puts only the core
-clock's trunk under the trunk rule, repairs slews at global route to 35%
-below the limit, reads the stage margins from the flow's own reports, and
-specifies and checks the record latency at the detection port.
+Release 1.3 is signed off by the command and passes every own check but the
+wire-delay correlation above. The hand-off views of F12 (`make views`,
+`make views-tables RUN_NAME=F12`) were read back by their tools and passed,
+and doc/integration.rst takes its figures from them and from F12's sign-off.
+Against 1.2, release 1.3 makes the clock-gate copies at placement, gives
+the gates' clock pins their lead in the constraints before the tree, and
+carries a stage-margin table that meets its target on a run it was not
+fitted to. Release 1.2 was the first whose sign-off run passed.
 
 ## ECO 1 and release 1.4
 
