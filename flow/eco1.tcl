@@ -17,6 +17,35 @@ source [file join [file dirname [info script]] scan.tcl]
 set eco_setup_margin 15
 
 set ::clock_tree_built 1
+
+# START CELLS IN TIMING REPAIR
+# The rounds leave the start loads of touched nets free, because
+# repair_design stops on a held load of a net that it buffers, but
+# repair_timing then swaps or resizes them (run E4: two NAND2 of the start
+# taken to SLVT and moved). They are held around repair_timing alone.
+if {[info exists ::env(ECO_ROUND)] && [file exists [file join $flow_dir free_start_cells.txt]]} {
+  rename repair_timing repair_timing_unheld
+  proc repair_timing {args} {
+    set block [ord::get_db_block]
+    set held {}
+    set channel [open [file join $::flow_dir free_start_cells.txt]]
+    foreach name [split [string trim [read $channel]] \n] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+    close $channel
+    puts "repair_timing: [llength $held] free start cells held"
+    set status [catch {repair_timing_unheld {*}$args} result options]
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
+    return -options $options $result
+  }
+}
+
 eco_session
 
 set step $::env(ECO1_STEP)
@@ -628,6 +657,14 @@ if {$step eq "patch"} {
       }
     }
   }
+  set channel [open [file join $flow_dir free_start_cells.txt] w]
+  foreach inst [dict keys $free] {
+    if {[dict exists $kept $inst]} {
+      puts $channel [$inst getName]
+    }
+  }
+  close $channel
+
   set held {}
   set channel [open [file join $flow_dir held.txt] w]
   foreach inst [$block getInsts] {
