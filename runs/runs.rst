@@ -297,6 +297,15 @@ Synthesis rows use ideal clocks and no wires.
      - 0
      - none (sign-off routing, 6 of 6)
      - gate copies at placement (953); the ECO added 10 hold buffers; insertion 320.8 ps, skew 43.4 ps at SS; SIGNOFF PASS with 28 checks passed; stage margins met (-45.1, -96.6, -18.9, +3.8 ps), wire-delay correlation missed (23.5%); ECO 1 stopped in its patch step (ODB-0373) (runs/f12_release.rst)
+   * - E4
+     - 81549ae (ECO 1 of dfc6236 on F12)
+     - ECO 1 on release 1.3's final database, its sign-off and own checks (working run)
+     - +29.8
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 494 cells added, 605 start nets rerouted; insertion 320.8 ps, skew 43.4 ps; frozen placement failed on two start cells that repair_timing swapped and legalization moved (runs/e4_eco1_on_f12.rst)
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate

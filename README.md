@@ -110,8 +110,20 @@ mutants 28 of 30 and 19 of 20). CI runs the patched testbench.
 - In run F12 the ECO's patch step stopped with ODB-0373: the release's own
   ECO stage leaves the dont-touch flag on every clock net and tree cell that
   it held while repairing, and F11's database, the only one the ECO had
-  been tried on, had none. Commit dfc6236 clears the flags first. Release
-  1.4 needs a whole `make signoff` of a commit that has it.
+  been tried on, had none. Commit dfc6236 clears the flags first.
+- Working run E4 (dfc6236's ECO on a copy of F12's flow folder,
+  runs/e4_eco1_on_f12.rst) added 494 cells (goal at most 572) and changed
+  the wires of 605 start nets (goal at most 2,288); setup +29.8 ps at SS,
+  hold +6.0 ps at FF, and the core clock unchanged at 320.8 ps insertion
+  and 43.4 ps skew. Its clock check, scan shift (chain 2 now 2,294 flops)
+  and four-state pass. Sign-off's frozen check fails on two start NAND2
+  cells that the repair round's repair_timing took to SLVT and legalization
+  moved, so the cells_moved and cells_resized goals (0) are missed too.
+  Commit cb4524b holds those cells around repair_timing; its repair round
+  on E4's patched database changed no start cell, and it has not been run
+  to the end.
+- Release 1.4 needs a whole `make signoff` of a commit that has both fixes,
+  which has not been made.
 
 ## Layout of the repository
 
