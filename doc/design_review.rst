@@ -205,5 +205,10 @@ configuration.
 
 EC2 and EC3 are held by the patched testbench on the patched RTL: all 17
 runs pass, and each of the five faults fails it (signoff's faults check on
-the ECO's configuration, 5 of 5). EC1, EC4 and EC5 are held by checks on the
-ECO's layout and by release 1.4's run, which have not been made yet.
+the ECO's configuration, 5 of 5). On working run E4 (ECO 1 on release 1.3's
+database) the clock check passes at every corner and mode, with three new
+gate copies of 9, 8 and 16 registers on bottom tree nets, which is EC1's
+check on that layout. The correlation on the ECO's globally routed nets,
+EC5's check, runs and misses its target (10.0% of 20 nets within 10%), as
+the block's own does. EC4 is held only by release 1.4's run from an empty
+build folder, which has not been made.

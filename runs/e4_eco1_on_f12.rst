@@ -72,6 +72,21 @@ repair_timing alone. E4's first repair round run again with it held 1,309
 such cells, swapped 3 new cells and no start cell, and reached +20.7 ps on
 the estimate; that database was not routed.
 
+Own checks
+----------
+
+::
+
+    CLOCK CHECK PASSED at every corner and mode
+    SCAN SHIFT PASS
+    four-state: PASS (reset, 8 s, logs in build/eco1/four_state/reset)
+    CORRELATION MISSED: 10.0% of 20 nets within 10%, target 90%
+
+The clock check reads 320.8 ps of insertion and 43.4 ps of skew at SS over
+13,614 sinks (34 more than the start). The correlation compares the 21 nets
+over 50 um among the 833 that the ECO routed globally, 20 of them matched,
+and 45.0% have their latest load within 10%.
+
 What was not run
 ----------------
 

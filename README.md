@@ -116,7 +116,9 @@ mutants 28 of 30 and 19 of 20). CI runs the patched testbench.
   the wires of 605 start nets (goal at most 2,288); setup +29.8 ps at SS,
   hold +6.0 ps at FF, and the core clock unchanged at 320.8 ps insertion
   and 43.4 ps skew. Its clock check, scan shift (chain 2 now 2,294 flops)
-  and four-state pass. Sign-off's frozen check fails on two start NAND2
+  and four-state pass. The wire-delay correlation on the 20 matched nets
+  over 50 um that the ECO routed globally misses, as on the block (10.0%
+  within 10%, 45.0% by latest load). Sign-off's frozen check fails on two start NAND2
   cells that the repair round's repair_timing took to SLVT and legalization
   moved, so the cells_moved and cells_resized goals (0) are missed too.
   Commit cb4524b holds those cells around repair_timing; its repair round
