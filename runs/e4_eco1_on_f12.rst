@@ -54,6 +54,25 @@ the second found nothing to repair. The patch step took 2,001 s.
      -
      - 0, 2, 2
 
+Sign-off
+--------
+
+::
+
+    FAIL  frozen       4 of 5 items passed, 541 s
+    FAIL  goals        5 of 7 items passed, 0 s
+            fail cells_moved: 2 (at most 0)
+            fail cells_resized: 2 (at most 0)
+    PASS  faults       5 of 5 items passed, 346 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for foehn_roi_eco1: run once with --record, and commit it
+    SIGNOFF FAIL foehn_roi_eco1 (not signed off): 28 passed; failed: frozen, goals, record; not applicable: antenna, rebuilt, levels
+
+Equiv, rtl, slack (setup +27.7 ps at SS, hold +6.0 ps at FF), electrical,
+clocks, lvs, drc, routing, gatesim, mutants and faults pass. The record
+check has no row for the ECO's configuration, because a working run is not
+recorded; the whole run of release 1.4 records it.
+
 Frozen placement
 ----------------
 
@@ -90,8 +109,6 @@ and 45.0% have their latest load within 10%.
 What was not run
 ----------------
 
-- The rest of the ECO's sign-off and own checks are given in the README as
-  far as they ran.
 - ECO 1 has not been run with commit cb4524b to the end, and no whole
   ``make signoff`` has built it, so release 1.4 is not cut.
 - The views of the ECO's layout were not written.

@@ -305,7 +305,7 @@ Synthesis rows use ideal clocks and no wires.
      - +6.0
      - 0
      - 
-     - 494 cells added, 605 start nets rerouted; insertion 320.8 ps, skew 43.4 ps; frozen placement failed on two start cells that repair_timing swapped and legalization moved (runs/e4_eco1_on_f12.rst)
+     - 494 cells added, 605 start nets rerouted; insertion 320.8 ps, skew 43.4 ps; SIGNOFF FAIL with 28 checks passed: frozen placement and the cells_moved and cells_resized goals failed on two start cells that repair_timing swapped and legalization moved, and record has no row for the ECO (runs/e4_eco1_on_f12.rst)
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate

@@ -118,9 +118,13 @@ mutants 28 of 30 and 19 of 20). CI runs the patched testbench.
   and 43.4 ps skew. Its clock check, scan shift (chain 2 now 2,294 flops)
   and four-state pass. The wire-delay correlation on the 20 matched nets
   over 50 um that the ECO routed globally misses, as on the block (10.0%
-  within 10%, 45.0% by latest load). Sign-off's frozen check fails on two start NAND2
-  cells that the repair round's repair_timing took to SLVT and legalization
-  moved, so the cells_moved and cells_resized goals (0) are missed too.
+  within 10%, 45.0% by latest load). Its sign-off gives SIGNOFF FAIL with 28 checks
+  passed: the frozen check fails on two start NAND2 cells that the repair
+  round's repair_timing took to SLVT and legalization moved, so the
+  cells_moved and cells_resized goals (0) fail too, and the record check
+  finds no row for the ECO's configuration, which only a recorded run
+  writes. Equiv, rtl, slack (+27.7 ps), clocks, routing, faults (5 of 5) and
+  the rest pass.
   Commit cb4524b holds those cells around repair_timing; its repair round
   on E4's patched database changed no start cell, and it has not been run
   to the end.
