@@ -107,10 +107,11 @@ four-state:
 # on exactly those two. CI shifts the placed netlist, sign-off the routed one.
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
+SCAN_OUT ?= build/scan_shift
 
 scan-shift:
-	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
-	python3 scripts/scan_shift.py --negative --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_OUT)/check
+	python3 scripts/scan_shift.py --negative --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_OUT)/negative
 
 $(FLOW_BUILD)/$(CHECK_STAGE).v: $(CHECK_TARGET)
 	echo "read_db $(FLOW_BUILD)/$(CHECK_STAGE).odb; write_verilog $@" > $(FLOW_BUILD)/$(CHECK_STAGE)_netlist.tcl
@@ -186,47 +187,52 @@ layer-rc:
 # failed. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-clock four-state formal scan-shift correlate margins
 SIGNOFF_ARGS ?=
+# While ECO 1 is built beside it, the block's sign-off and own checks take
+# fewer jobs, so that the machine is not oversubscribed. Neither count
+# changes a figure; ECO 1 itself keeps THREADS.
+SIGNOFF_JOBS ?= 4
+CHECK_THREADS ?= 4
 
-# ECO 1 is built from the final database while the block's sign-off runs, and
-# its own configuration and checks follow. Its checks are the clock check on
-# its layout, the scan shift through its netlist's chains, the four-state
-# check of the patched RTL, and the wire-delay correlation on the nets that
-# the ECO routed globally (its patch step's global routes against its own
-# extraction). The stage margins do not apply: no stage before routing runs
-# again.
+# ECO 1 is built from the final database as soon as it exists, beside the
+# block's sign-off and own checks, and its own configuration and checks
+# follow. Its checks are the clock check on its layout, the scan shift through
+# its netlist's chains, the four-state check of the patched RTL, and the
+# wire-delay correlation on the nets that the ECO routed globally (its patch
+# step's global routes against its own extraction). The stage margins do not
+# apply: no stage before routing runs again.
 ECO_OWN_CHECKS := eco1-check-clock eco1-scan-shift eco1-four-state eco1-correlate
 
 signoff: gds synth-timing
 	@mkdir -p $(LOGS) build/eco1/logs; \
-	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & run=$$!; \
+	failed=""; eco_failed=build/eco1/logs/failed_checks.txt; : > $$eco_failed; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & run=$$!; \
+	( if $(MAKE) --no-print-directory eco1 > build/eco1/logs/eco1.log 2>&1; then \
+	    signoff run signoff/foehn_roi_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/foehn_roi_eco1 \
+	      > build/eco1/logs/signoff.log 2>&1 & eco_run=$$!; \
+	    for check in $(ECO_OWN_CHECKS); do \
+	      $(MAKE) --no-print-directory $$check THREADS=$(CHECK_THREADS) >> build/eco1/logs/checks.log 2>&1 || echo $$check >> $$eco_failed; \
+	    done; \
+	    wait $$eco_run || echo signoff-eco1 >> $$eco_failed; \
+	  else \
+	    echo eco1 >> $$eco_failed; \
+	  fi ) & eco=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check THREADS=$(CHECK_THREADS) || failed="$$failed $$check"; \
 	done; \
-	eco_run=""; \
-	if $(MAKE) --no-print-directory eco1; then \
-	  signoff run signoff/foehn_roi_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/foehn_roi_eco1 \
-	    > build/eco1/logs/signoff.log 2>&1 & eco_run=$$!; \
-	  for check in $(ECO_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	  done; \
-	else \
-	  failed="$$failed eco1"; \
-	fi; \
 	wait $$run || failed="$$failed signoff"; \
 	cat $(LOGS)/signoff.log; \
-	if [ -n "$$eco_run" ]; then \
-	  wait $$eco_run || failed="$$failed signoff-eco1"; \
-	  cat build/eco1/logs/signoff.log; \
-	fi; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed" >&2; exit 1; fi
+	wait $$eco || true; \
+	tail -n 40 build/eco1/logs/eco1.log; \
+	cat build/eco1/logs/checks.log build/eco1/logs/signoff.log 2>/dev/null; \
+	failed="$$failed $$(tr '\n' ' ' < $$eco_failed)"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "failed: $$(echo $$failed)" >&2; exit 1; fi
 
 # ECO 1 OWN CHECKS
 eco1-check-clock:
 	$(MAKE) --no-print-directory check-clock FLOW_BUILD=build/eco1/flow
 
 eco1-scan-shift:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/eco1/flow/final.v SCAN_CHAINS=build/eco1/flow/scan_chains.tsv
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/eco1/flow/final.v SCAN_CHAINS=build/eco1/flow/scan_chains.tsv SCAN_OUT=build/eco1/scan_shift
 
 eco1-correlate:
 	$(MAKE) --no-print-directory correlate FLOW_BUILD=build/eco1/flow \
