@@ -134,15 +134,44 @@ if {[info exists ::env(VIEWS_SESSION)]} {
     read_strictly "linking $design" [list link_design $design]
 
     read_strictly "parasitics [view ${design}_$corner.spef]" [list read_spef [view ${design}_$corner.spef]]
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers\.\n((?: \S+\n)*)} $annotation -> unannotated listed]
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
       fail "unreadable parasitic annotation report: $annotation"
     }
-    if {$unannotated || $partial} {
-      fail "[view ${design}_$corner.spef] leaves $unannotated drivers unannotated and $partial partially annotated"
+    # A driver whose net has no load has no wire, so there is nothing to
+    # annotate: ECO 1 leaves the old read-data gates in place, unloaded. Any
+    # other unannotated driver fails.
+    set unloaded 0
+    set missing {}
+    set names [regexp -all -inline {\S+} $listed]
+    if {[llength $names] != $unannotated} {
+      fail "parasitic annotation report lists [llength $names] of $unannotated unannotated drivers"
     }
-    puts "parasitics: every driver annotated at $corner"
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { set pin [get_ports -quiet $name] }
+      if {$pin eq ""} { fail "unannotated driver $name is neither a pin nor a port" }
+      set net [get_nets -quiet -of_objects $pin]
+      set loads {}
+      if {$net ne ""} {
+        foreach other [get_pins -quiet -of_objects $net] {
+          if {[get_property $other direction] ne "output"} { lappend loads $other }
+        }
+        foreach port [get_ports -quiet -of_objects $net] {
+          if {[get_property $port direction] ne "input"} { lappend loads $port }
+        }
+      }
+      if {[llength $loads]} { lappend missing $name } else { incr unloaded }
+    }
+    if {[llength $missing] || $partial} {
+      fail "[view ${design}_$corner.spef] leaves [llength $missing] loaded drivers unannotated ([join [lrange $missing 0 4] {, }]) and $partial partially annotated"
+    }
+    if {$unloaded} {
+      puts "parasitics: every loaded driver annotated at $corner; $unloaded drivers have no load and no wire"
+    } else {
+      puts "parasitics: every driver annotated at $corner"
+    }
 
     set ::clock_tree_built 1
     read_strictly "constraints [view ${design}_$mode.sdc]" [list read_sdc [view ${design}_$mode.sdc]]
@@ -340,12 +369,21 @@ if {$negative} {
     return $folder
   }
   set half {string range $text 0 [expr {[string length $text] / 2}]}
+  # A SPEF without its first net, which has loads: the annotation check must
+  # find a loaded driver unannotated.
+  set first_net_dropped {
+    set from [string first "\n*D_NET " $text]
+    set to [string first "\n*END\n" $text $from]
+    if {$from < 0 || $to < 0} { error "no net found in the SPEF" }
+    string replace $text $from [expr {$to + 5}] ""
+  }
   set cases [list \
     abstract openroad abstract $design.lef $half \
     gds klayout gds $design.gds $half \
     model sta model ${design}_tt.lib $half \
     netlist sta netlist $design.v {regsub {\nendmodule} $text "\n"} \
     parasitics sta netlist ${design}_tt.spef $half \
+    unannotated sta netlist ${design}_tt.spef $first_net_dropped \
     constraints sta netlist ${design}_func.sdc {string map {{[get_ports det_ready]} {[get_ports det_readyy]}} $text} \
   ]
   set wrong {}

@@ -95,8 +95,10 @@ of 17 items, each of the five faults of the ECO's configuration fails it,
 and coverage and mutants pass on the patched design (99.75% of lines,
 mutants 28 of 30 and 19 of 20). CI runs the patched testbench.
 
-- `make signoff` builds the ECO after the release's own checks and runs its
-  configuration and its own checks: the clock check on its layout, the scan
+- `make signoff` builds the ECO as soon as the release's final database
+  exists, beside the release's sign-off (4 jobs, `SIGNOFF_JOBS`) and own
+  checks (4 threads, `CHECK_THREADS`), and then runs its configuration and
+  its own checks: the clock check on its layout, the scan
   shift through its chains, four-state on the patched RTL, and the wire-delay
   correlation on the nets that the ECO routes globally (`make
   eco1-correlate`). The stage margins do not apply to the ECO, since no
