@@ -306,6 +306,24 @@ Synthesis rows use ideal clocks and no wires.
      - 0
      - 
      - 494 cells added, 605 start nets rerouted; insertion 320.8 ps, skew 43.4 ps; SIGNOFF FAIL with 28 checks passed: frozen placement and the cells_moved and cells_resized goals failed on two start cells that repair_timing swapped and legalization moved, and record has no row for the ECO (runs/e4_eco1_on_f12.rst)
+   * - F14
+     - 81549ae (flow 4b5168b)
+     - whole flow from an empty build folder, GDS, sign-off: release 1.3 rebuilt
+     - +28.5
+     - 0
+     - +6.0
+     - 0
+     - none (sign-off routing, 6 of 6)
+     - the same sign-off figures as F12; SIGNOFF PASS with 28 checks passed; stage margins met, wire-delay correlation missed (23.5%) (runs/f14_release14.rst)
+   * - F14 ECO 1
+     - 81549ae with eco/eco1.patch (flow 4b5168b)
+     - ECO 1 on F14's final database, its sign-off, own checks and release run; release 1.4
+     - +27.7
+     - 0
+     - +6.0
+     - not reported by the incremental route
+     - none (sign-off routing, 6 of 6)
+     - 496 cells added, 1,142 nets rerouted, none moved, removed or resized; insertion 320.8 ps, skew 43.4 ps at SS; SIGNOFF PASS with 30 checks passed; release run SIGNOFF PASS with 31 checks passed (record 18 of 18); wire-delay correlation on the ECO's nets missed (10.0% of 20) (runs/f14_release14.rst)
 
 G1 is the clock tree and global route of the P1 netlist (first RTL) with the
 project's own tree (flow/cts.tcl): insertion and skew in the placement estimate
@@ -415,3 +433,9 @@ first global route (runs/t1_gate_copies.rst). T1's routed core clock read
 stage database globally with the tree's non-leaf nets allowed on M4 to M7
 instead of M6 and M7; it shortens the detoured bottom net and lengthens the
 tree, and was dropped.
+
+F14 is the whole flow of commit 4b5168b from an empty build folder, which
+rebuilt release 1.3 with F12's sign-off figures and then built ECO 1 on its
+final database as soon as its GDS existed (runs/f14_release14.rst). The
+ECO's sign-off passes with no start cell moved, removed or resized, and its
+layout is release 1.4.
