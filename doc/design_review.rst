@@ -205,10 +205,16 @@ configuration.
 
 EC2 and EC3 are held by the patched testbench on the patched RTL: all 17
 runs pass, and each of the five faults fails it (signoff's faults check on
-the ECO's configuration, 5 of 5). On working run E4 (ECO 1 on release 1.3's
-database) the clock check passes at every corner and mode, with three new
-gate copies of 9, 8 and 16 registers on bottom tree nets, which is EC1's
-check on that layout. The correlation on the ECO's globally routed nets,
-EC5's check, runs and misses its target (10.0% of 20 nets within 10%), as
-the block's own does. EC4 is held only by release 1.4's run from an empty
-build folder, which has not been made.
+the ECO's configuration, 5 of 5, on working run E4 and again in run F14).
+On ECO 1 of run F14, the layout of release 1.4, the clock check passes at
+every corner and mode (insertion 320.8, 254.9 and 221.5 ps, skew 43.4, 43.8
+and 47.9 ps at SS, TT and FF), with three new gate copies of 9, 8 and 16
+registers on bottom tree nets, and sign-off's clocks check passes (clock-pin
+slew 52.0 ps at TT): that is EC1. EC4 is held by run F14 itself: one
+``make signoff SIGNOFF_ARGS=--record`` of commit 4b5168b on a clean checkout
+with an empty build folder rebuilt release 1.3 and then the ECO, and the
+ECO's release run used that build folder and checkout. EC5's check, the
+correlation on the 20 nets over 50 um that the ECO routed globally, ran
+against the ECO's own extraction on F14 and misses its target (10.0% within
+10%, 45.0% by latest load), as the block's own does; it is in the
+correlation row of the open items.

@@ -12,24 +12,30 @@ clock.
 
 ![routed floorplan: macros, placed cells, the clock trunk in yellow, pins](runs/final.png)
 
-**The sign-off command gives SIGNOFF PASS, and the block is not signed off
-on one own target.** Run F12, the whole flow of commit 6962be5 from an empty
-build folder (runs/f12_release.rst), ended SIGNOFF PASS with 28 checks
-passed, and its layout is release 1.3, whose release run passes too (29 checks
-passed). Every own check passes but the
-global-route wire-delay correlation (23.5% of nets within 10% against 90%,
-best 35.7% on F1 after three attempts), which stays in signoff/pending,
-because coupling to neighbouring wires, which a global route cannot see, is
-most of the extracted capacitance. The stage margins now meet their target on
-F12, the first run that their table was not fitted to. ECO 1 (release 1.4)
-did not run in F12: its patch step stopped on the release database's
-dont-touch flags, which a later commit clears. The routed layout with its
-wires is in runs/final_routing.png.
+**The sign-off command gives SIGNOFF PASS on release 1.3 and on ECO 1,
+which is release 1.4, and the block is not signed off on one own target.**
+Run F14, the whole flow of commit 4b5168b from an empty build folder
+(runs/f14_release14.rst), rebuilt release 1.3 (SIGNOFF PASS with 28 checks
+passed and the sign-off figures of run F12) and built ECO 1, the
+`DETECTION_STALLS` register, on its final database. The ECO's sign-off ended
+SIGNOFF PASS with 30 checks passed, and its release run SIGNOFF PASS with
+31 checks passed (record 18 of 18 figures); its layout is release 1.4. Every own
+check that each layout takes passes but the global-route wire-delay correlation
+(23.5% of nets within 10% against 90%, best 35.7% on F1 after three
+attempts; 10.0% on the nets that the ECO routed globally), which stays in
+signoff/pending, because coupling to neighbouring wires, which a global
+route cannot see, is most of the extracted capacitance. The stage margins
+meet their target on F12 and F14. The routed layout with its wires is in
+runs/final_routing.png, and the ECO's new cells over the placed layout in
+runs/eco1_final.png.
 
 ## Targets and results
 
-Figures come from run F12 and its sign-off, recorded in runs/signoff.csv,
-unless another run is named. F12 is commit 6962be5. The runs are recorded in
+This table is release 1.3's. Its figures come from run F12 and its sign-off,
+recorded in runs/signoff.csv, unless another run is named. F12 is commit
+6962be5. Run F14 (commit 4b5168b) rebuilt the same layout, and its sign-off
+gave the same recorded figures. ECO 1's targets and figures (release 1.4,
+F14) are in the ECO's section below. The runs are recorded in
 runs/runs.rst.
 
 | target | limit | measured | run |
@@ -75,12 +81,17 @@ F12's own fit, which is smaller, is in runs/tables/margins_f12.tcl.
 | 1.1 | 2998167 | F6 (`make signoff SIGNOFF_ARGS=--record THREADS=8` on F4's stage outputs to detailed routing) | `signoff run signoff/foehn_roi.toml --release -j 6`: SIGNOFF FAIL, 28 checks passed (record 18 of 18), routing failed on one M6 spacing marker |
 | 1.2 | d8a1ce0 | F11 (`make signoff SIGNOFF_ARGS=--record THREADS=12`, the whole flow from an empty build folder) | `signoff run signoff/foehn_roi.toml --release -j 14`: SIGNOFF PASS, 29 checks passed (record 18 of 18 figures against runs/signoff.csv) |
 | 1.3 | 6962be5 | F12 (`make signoff SIGNOFF_ARGS=--record THREADS=12`, the whole flow from an empty build folder) | `signoff run signoff/foehn_roi.toml --release -j 8`: SIGNOFF PASS, 29 checks passed (record 18 of 18 figures against runs/signoff.csv) |
+| 1.4 | 4b5168b | ECO 1 of F14 (`make signoff SIGNOFF_ARGS=--record THREADS=12`, release 1.3's whole flow and then ECO 1 from an empty build folder) | `signoff run signoff/foehn_roi_eco1.toml --release -j 10`: SIGNOFF PASS, 31 checks passed (record 18 of 18 figures against runs/signoff.csv), after the recorded run's SIGNOFF PASS with 30 checks passed |
 
-Release 1.3 is signed off by the command and passes every own check but the
-wire-delay correlation above. The hand-off views of F12 (`make views`,
-`make views-tables RUN_NAME=F12`) were read back by their tools and passed,
-and doc/integration.rst takes its figures from them and from F12's sign-off.
-Against 1.2, release 1.3 makes the clock-gate copies at placement, gives
+Release 1.4 is release 1.3 with ECO 1, the `DETECTION_STALLS` register,
+added on its routed database; its own sign-off configuration is
+signoff/foehn_roi_eco1.toml, and its views (`make views` on the ECO's flow
+folder, `make views-tables RUN_NAME=F14-ECO1`) were read back by their tools
+and passed. doc/integration.rst takes its figures from them and from the
+ECO's sign-off. Release 1.3 is signed off by the command and passes every
+own check but the wire-delay correlation above; the hand-off views of F12
+(`make views`, `make views-tables RUN_NAME=F12`) were read back by their
+tools and passed. Against 1.2, release 1.3 makes the clock-gate copies at placement, gives
 the gates' clock pins their lead in the constraints before the tree, and
 carries a stage-margin table that meets its target on a run it was not
 fitted to. Release 1.2 was the first whose sign-off run passed.
@@ -92,8 +103,37 @@ a patch in eco/ (`make eco1-source`, `make eco1-synth`) and a script on
 release 1.3's final database (`make eco1`), with its own sign-off
 configuration (signoff/foehn_roi_eco1.toml). The patched testbench passes 17
 of 17 items, each of the five faults of the ECO's configuration fails it,
-and coverage and mutants pass on the patched design (99.75% of lines,
-mutants 28 of 30 and 19 of 20). CI runs the patched testbench.
+and coverage and mutants pass on the patched design. CI runs the patched
+testbench.
+
+Release 1.4 is ECO 1 of run F14 (runs/f14_release14.rst): `make signoff
+SIGNOFF_ARGS=--record THREADS=12` on a clean checkout of commit 4b5168b with
+an empty build folder, which rebuilt release 1.3 (the same sign-off figures
+as F12) and then built the ECO on its final database.
+The ECO's recorded sign-off gave SIGNOFF PASS with 30 checks passed, and
+its release run (`signoff run signoff/foehn_roi_eco1.toml --release -j 10`
+on the same build folder and checkout) SIGNOFF PASS with 31 checks passed,
+its record matching all 18 figures.
+
+The ECO's goals are set in signoff/foehn_roi_eco1.toml from the patch's
+synthesized size (a 381-cell cone) before the ECO ran on release 1.3, with
+their derivation there. Its other targets are the block's limits.
+
+| ECO target | limit | F14 | run |
+|---|---|---|---|
+| cells added (`cells_added`) | at most 572 (1.5 x the 381-cell cone) | 496 (34 scan flops, 3 clock gates, 83 buffers, 51 inverters, 325 other gates) | F14 ECO sign-off, goals |
+| nets rerouted (`nets_rerouted`) | at most 2,288 (4 for each cell allowed) | 1,142 (the ECO's own report counts otherwise: 496 new nets, and 611 start nets whose wires changed) | F14 ECO sign-off, goals |
+| start cells moved, removed, resized | 0 | 0, 0, 0 | F14 ECO sign-off, goals and frozen |
+| ports, pins, pin order, outline, placement | unchanged from release 1.3 | unchanged | F14 ECO sign-off, frozen |
+| setup at SS, hold at FF and TT | >= 0 | +27.7 ps (`det_ready` to the stall pulse register), +6.0 ps at FF, +19.5 ps at TT | F14 ECO sign-off, slack |
+| core insertion delay, every corner and mode | at most 350 ps | 320.8 ps at SS, 254.9 at TT, 221.5 at FF | F14 ECO, scripts/check_clock.tcl |
+| core skew, every corner and mode | at most 80 ps | 43.4 ps at SS, 43.8 at TT, 47.9 at FF | F14 ECO, scripts/check_clock.tcl |
+| clock-pin slew at TT | at most 60 ps | 52.0 ps (22 of 22 items pass) | F14 ECO sign-off, clocks |
+| slew and capacitance | Liberty and SDC limits | pass, worst slew 292.4 ps against 320 at FF | F14 ECO sign-off, electrical |
+| static IR drop per rail | at most 3% | 2.22% at worst (VSS), on 105.4 mW | F14 ECO sign-off, ir and power |
+| scan shift through every chain | pass | 8 of 8, chain 2 changed (2,294 flops) | F14 ECO, scripts/scan_shift.py |
+| four-state after reset, patched RTL | no unknown control output | none unknown | F14 ECO |
+| wire-delay correlation on the nets the ECO routed globally | 90% within 10% | missed: 10.0% of 20 nets over 50 um (45.0% by latest load) | F14 ECO, scripts/correlate_wires.tcl |
 
 - `make signoff` builds the ECO as soon as the release's final database
   exists, beside the release's sign-off (4 jobs, `SIGNOFF_JOBS`) and own
@@ -102,36 +142,21 @@ mutants 28 of 30 and 19 of 20). CI runs the patched testbench.
   shift through its chains, four-state on the patched RTL, and the wire-delay
   correlation on the nets that the ECO routes globally (`make
   eco1-correlate`). The stage margins do not apply to the ECO, since no
-  stage before routing runs again.
+  stage before routing runs again, and they were not read on it.
 - The ECO leaves the old read-data gates in place, unloaded
-  (build/eco1/flow/dead_cells.txt), so that its frozen table keeps the
-  placement with no exception naming one run's cells. Its goals on the
-  frozen figures (cells added at most 572, start nets rerouted at most
-  2,288, none moved, removed or resized) come from the patch's size, as
-  signoff/foehn_roi_eco1.toml derives them.
-- In run F12 the ECO's patch step stopped with ODB-0373: the release's own
-  ECO stage leaves the dont-touch flag on every clock net and tree cell that
-  it held while repairing, and F11's database, the only one the ECO had
-  been tried on, had none. Commit dfc6236 clears the flags first.
-- Working run E4 (dfc6236's ECO on a copy of F12's flow folder,
-  runs/e4_eco1_on_f12.rst) added 494 cells (goal at most 572) and changed
-  the wires of 605 start nets (goal at most 2,288); setup +29.8 ps at SS,
-  hold +6.0 ps at FF, and the core clock unchanged at 320.8 ps insertion
-  and 43.4 ps skew. Its clock check, scan shift (chain 2 now 2,294 flops)
-  and four-state pass. The wire-delay correlation on the 20 matched nets
-  over 50 um that the ECO routed globally misses, as on the block (10.0%
-  within 10%, 45.0% by latest load). Its sign-off gives SIGNOFF FAIL with 28 checks
-  passed: the frozen check fails on two start NAND2 cells that the repair
-  round's repair_timing took to SLVT and legalization moved, so the
-  cells_moved and cells_resized goals (0) fail too, and the record check
-  finds no row for the ECO's configuration, which only a recorded run
-  writes. Equiv, rtl, slack (+27.7 ps), clocks, routing, faults (5 of 5) and
-  the rest pass.
-  Commit cb4524b holds those cells around repair_timing; its repair round
-  on E4's patched database changed no start cell, and it has not been run
-  to the end.
-- Release 1.4 needs a whole `make signoff` of a commit that has both fixes,
-  which has not been made.
+  (build/eco1/flow/dead_cells.txt, 251 cells on F14), so that its frozen
+  table keeps the placement with no exception naming one run's cells. Its
+  repair rounds hold every start cell but the loads of the nets that they
+  buffer, and hold those loads too around repair_timing.
+- The new gates follow the tree builder's rules: the 17 flops of the
+  count's low half take two gate copies (9 and 8 registers) and the high half
+  one (16), each on a bottom tree net that feeds the leaf drivers, with its
+  test enable on `scan_en`; the stall pulse register hangs on a leaf buffer.
+- The wire-delay correlation on the ECO's nets misses as the block's does,
+  and is part of the correlation row in signoff/pending.
+- The ECO's hand-off views (`make views` and `make views-tables
+  RUN_NAME=F14-ECO1` on its flow folder) were read back by their tools and
+  passed; doc/integration.rst takes its figures from them.
 
 ## Layout of the repository
 
@@ -160,7 +185,7 @@ repository; `make tech` writes run-time copies into build/.
 
     bash .ci/run            # the test command: function checks, four-state, mutant proofs, flow through global placement, scan shift
     make place              # technology setup, synthesis, floorplan, power grid, placement
-    make signoff            # the whole flow, synthesis timing, the sign-off run and the own checks (about four hours at 12 threads)
+    make signoff            # the whole flow, ECO 1, synthesis timing, both sign-off runs and the own checks (5 h 49 min at 12 threads on F14)
     make views              # hand-off views from the final database, each read back by its tool
 
 CI runs the flow through global placement, legalized without repair and
@@ -236,9 +261,9 @@ See signoff/pending for every open item with its figure.
   check keep no wide-wire spacing to it. That left F6's M6 marker, F5's four
   and the M7 marker of F7, F9 and F10. The ECO now gives every trunk wire a
   patch of its drawn outline before it routes (runs/f11_release.rst), and on
-  F10's routed database that ECO passed the routing check. On F11 the ECO had
-  nothing to repair, so no run has yet routed an ECO change beside the trunk
-  in a whole flow.
+  F10's routed database that ECO passed the routing check. In F12 and F14
+  the block's ECO stage routed 10 hold buffers, and ECO 1 on F14 routed its
+  new cells with the outlines in place, and both passed the routing check.
 - The slew passes at global route repair to 35% below the limit, from F10's
   worst ratio of routed to global-route slew (1.45). A net whose ratio is
   higher would still end over the limit, and the ECO and the drive swap
