@@ -192,11 +192,12 @@ CI runs the flow through global placement, legalized without repair and
 placed without timing weights (`make ci-place`), and the floorplan check,
 `signoff run --early` and the scan shift on that database, with the ECO's
 patched testbench beside the function checks. A dry run of .ci/run at commit
-fbf2cb8, on a fresh clone with an empty HOME, passed in 1,572 s (0df3f72:
-969 s) on a machine that also ran a trial flow, a global-route probe and the
-ECO's script: the flow to placement 1,018 s, the floorplan check, early
-sign-off run and scan shift 554 s after it, and the function checks 1,288 s
-beside them. It has not been measured on a quiet machine.
+5ad7db2, on a fresh clone with an empty HOME and on an otherwise idle
+machine, passed in 676 s (11 min 16 s): the flow to placement, the
+floorplan check, early sign-off run and scan shift 167 s after synthesis,
+the function checks 601 s and the ECO's patched testbench 89 s beside them,
+four-state 39 s and the mutant proofs 73 s. An earlier dry run at fbf2cb8,
+on a machine that also ran a trial flow, took 1,572 s.
 
 Stages key on the content of their inputs, save a database in build/flow, and
 restart from the stage that changed. THREADS pins the thread count (default 8).
