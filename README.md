@@ -193,10 +193,9 @@ placed without timing weights (`make ci-place`), and the floorplan check,
 `signoff run --early` and the scan shift on that database, with the ECO's
 patched testbench beside the function checks. A dry run of .ci/run at commit
 5ad7db2, on a fresh clone with an empty HOME and on an otherwise idle
-machine, passed in 676 s (11 min 16 s): the flow to placement, the
-floorplan check, early sign-off run and scan shift 167 s after synthesis,
-the function checks 601 s and the ECO's patched testbench 89 s beside them,
-four-state 39 s and the mutant proofs 73 s. An earlier dry run at fbf2cb8,
+machine, passed in 676 s (11 min 16 s). Its parts, some of which run side by side,
+printed ci-flow 167 s, ci-signoff (the function checks) 601 s,
+ci-eco1-bench 89 s, four-state 39 s and formal 73 s. An earlier dry run at fbf2cb8,
 on a machine that also ran a trial flow, took 1,572 s.
 
 Stages key on the content of their inputs, save a database in build/flow, and
