@@ -211,4 +211,3 @@ What was not run
   runs again there.
 - The ECO's layout picture shows its new cells over the placed layout
   (runs/eco1_final.png); no routing picture of the ECO was drawn.
-- CI's time was not measured on a quiet machine.
