@@ -140,8 +140,12 @@ Ports
      - every clock
      - scan chain outputs, 0 while ``scan_mode`` is 0
 
-The three clocks have no defined phase or frequency relation. Every input is
-sampled on the rising edge of its clock and every output changes after it.
+The three clocks have no defined phase relation. ``clk_isp`` may run at most
+200 MHz for each 1.06 GHz of ``clk_core``, one beat every 5.3 ``clk_core``
+cycles at most. Faster beats can be lost, because ``isp_ready`` never falls.
+``clk_isp`` and ``clk_reg`` may stop while no beat or access is under way; a
+reset needs all three clocks running. Every input is sampled on the rising edge
+of its clock and every output changes after it.
 
 ISP port
 --------
@@ -156,10 +160,10 @@ reset, 1920x1080 pixels). The first beat of a frame has ``isp_sof`` set and the
 last beat of each line has ``isp_eol`` set.
 
 While every reset is released, ``isp_ready`` is high in every cycle. The core
-consumes beats faster than the port can deliver them at 200 MHz, so the ISP is
-never back-pressured at any line rate, including rates above 1080p60's. A higher
-line rate shortens the time that a candidate can wait, so more candidates are
-dropped and counted, and nothing else changes.
+consumes beats faster than the port can deliver them within the clock limit
+under Ports, so the ISP is never back-pressured at any line rate, including
+rates above 1080p60's. A higher line rate shortens the time that a candidate
+can wait, so more candidates are dropped and counted, and nothing else changes.
 
 Malformed frames
 ~~~~~~~~~~~~~~~~
@@ -226,7 +230,9 @@ Register map
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 proposal enable, bit 1 classifier enable
+     - bit 0 proposal enable, bit 1 classifier enable; clearing the
+       classifier enable stops further issues, and a candidate under
+       evaluation finishes and its record is sent
    * - 0x002
      - ``FRAME_BEATS``
      - RW
@@ -288,8 +294,9 @@ Register map
      - ``STATUS``
      - R
      -
-     - bits 6:0 queue occupancy, bit 8 pending row busy, bit 9 classifier
-       busy, bits 21:16 write row sequence number
+     - bits 6:0 candidates in the queue and the head register (0 to 65),
+       bit 8 pending row busy, bit 9 classifier busy, bits 21:16 write row
+       sequence number
    * - 0x018
      - ``DETECTION_STALLS``
      - R
@@ -307,9 +314,14 @@ Register map
      -
      - word k, part p at 0x800 + 8k + p, bits 32p+31:32p of the 256-bit word
 
+Bits outside the named fields read 0 and ignore writes.
+
 Counters are 32 bits wide, wrap, and are cleared only by ``rst_core_n``. The
 configuration registers are held in the core domain, so ``rst_reg_n`` alone
-keeps them.
+keeps the configuration and both staging registers. A ``PROPOSAL_CONFIG`` or
+``CLASSIFIER_CONFIG`` write acts from the next use of each field, so a row or
+candidate under evaluation can use the old value in some steps and the new one
+in later steps.
 
 A read samples its register in the core domain, after the request has crossed
 into it and before the acknowledge crosses back. A counter therefore returns
@@ -338,9 +350,11 @@ addresses read 0.
 
 The commit takes the memory's next free cycle. Each network leaves one within
 16 core cycles whether it is running, stalled, idle, or its ISP or detection
-side is in reset, so the port never hangs. A row or candidate that is
-evaluated while a word changes may use the old or the new word; the order
-between a commit and a network's use of the same word is free.
+side is in reset, so the port never hangs. A row or candidate reads a weight
+word at each use. Each use of the word takes the old or the new value, so one
+row or candidate can use both, and no use after the first use of the new value
+takes the old one. The order between a commit and a network's use of
+the same word is free.
 
 Detection port
 --------------
@@ -380,15 +394,35 @@ Record latency
 
 The latency of a record is counted in rising edges of ``clk_core`` from the
 ``clk_isp`` edge that transfers the last beat of its tile row (line 16 ty + 31
-of the frame) to the edge after which ``det_valid`` is high. It is exactly
-1,741 + tx cycles when all of the following hold:
+of the frame) to the edge after which ``det_valid`` is high. It is between
+1,741 + tx and 1,741 + tx + 8 cycles when all of the following hold:
 
 - the tile is the only one of its tile row that passes,
 - tx is at most ``FRAME_BEATS`` / 8 - 5,
+- no beat of the frame comes sooner after the one before it, counted in
+  ``clk_core`` cycles, than at the nominal clocks (5 ns against 943 ps),
 - every earlier candidate has been evaluated, and its record taken, before
   that beat,
 - ``det_ready`` is high and the classifier is enabled from that beat to the
   record, and no weight is committed meanwhile.
+
+A tile row's candidates leave once the last quarter-resolution word of the row
+is written to the proposal network's line buffer (``u_proposal.feature[0]``),
+whose one port the quarter step shares with the pass that is scoring the row.
+The quarter step takes only the cycles that the pass leaves free. On a row that
+it scores, the pass takes the port for one cycle to read a block's sums just
+before each block's score, which runs 4 cycles without the port, and after
+every fourth score for 3 cycles to read its window; its next access comes 33
+cycles later. When ``FRAME_BEATS`` / 8 is even, the last word completes a
+line-buffer word and is written at once, and the write can wait up to 3 cycles:
+the latency is 1,741 + tx to 1,741 + tx + 3. When ``FRAME_BEATS`` / 8 is odd,
+the last word is the first half of a line-buffer word, so the quarter step
+first reads back the pair averages of the half-resolution row above, which
+takes 4 cycles, and then writes. The read can wait up to 3 cycles and the write
+up to 3, but together they wait at most 4 (1 for the block sums, then 3 for the
+window), so the latency is 1,741 + tx + 4 to 1,741 + tx + 8. Where the pass
+stands when the last word comes moves with ``FRAME_BEATS``, with the beat
+timing of the whole last line and with the clock ratio.
 
 A tile further right is still being scored when its row completes, so its
 record leaves later, by about 40 cycles for each further tile column at the
@@ -439,10 +473,10 @@ also synchronized, so reset takes effect at a clock edge and never inside one.
 A weight commit whose request is in flight when ``rst_core_n`` or ``rst_reg_n``
 falls may or may not be written, and it is not acknowledged.
 
-After a reset is released, each port resumes within 8 cycles of its slowest
-clock. A request present in the first cycle after the release is handled
-normally: a beat waits for ``isp_ready``, and a register access waits for its
-acknowledge.
+After a reset is released, each port resumes within 8 cycles of the slower of
+its own clock and ``clk_core``. A request present in the first cycle after the
+release is handled normally: a beat waits for ``isp_ready``, and a register
+access waits for its acknowledge.
 
 Test mode
 ---------

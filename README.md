@@ -42,7 +42,7 @@ runs/runs.rst.
 |---|---|---|---|
 | cycles per candidate (`bench_candidate_cycles`) | at most 2,617 | 1,702 | F12 sign-off, bench |
 | testbench, 12 runs | all pass | 17 of 17 items | F12 sign-off, bench |
-| record latency at the detection port | 1,741 + tx core cycles (Foehn-ROI interface, Record latency) | 6 of 6 records exact | F12 sign-off, bench (`positions`) |
+| record latency at the detection port | 1,741 + tx to 1,741 + tx + 8 core cycles (Foehn-ROI interface, Record latency) | 6 of 6 records at 1,741 + tx, at `FRAME_BEATS` 480 and 64 | F12 sign-off, bench (`positions`) |
 | testbench on the synthesized and final netlists | all pass | 24 of 24 items | F12 sign-off, gatesim |
 | line and branch coverage | 90% | 99.75% and 98.8% | F12 sign-off, coverage |
 | mutants caught | 85% of all, 70% in control | 93.3% and 95.0% | F12 sign-off, mutants |
@@ -255,6 +255,12 @@ now shows.
 ## Known issues
 
 See signoff/pending for every open item with its figure.
+
+- The bench checks the record latency on six records at `FRAME_BEATS` 480
+  and 64, where `FRAME_BEATS` / 8 is even, and holds them to 1,741 + tx, the
+  low end of the range in the Foehn-ROI interface (Record latency). No run
+  checks a width where `FRAME_BEATS` / 8 is odd, where the range is
+  1,741 + tx + 4 to 1,741 + tx + 8, or the high end of either range.
 
 - The detailed router, reading a routed database, takes a wire of the trunk
   rule narrower than the 0.16 um that is drawn, so an ECO's route and its
